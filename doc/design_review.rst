@@ -1,0 +1,178 @@
+Chilwa-PTW design review
+========================
+
+The plan was reviewed before design work, against the requirements alone, by
+working concrete cases through it: area and pins against the floorplan, timing
+budgets across the boundary and corners, the clock and power plans, and the
+design's own hazards. Each row below is a fault shown by its failing case, with
+the fix that the plan and the specification now carry and the run that covers
+it. High severity marks wrong data, a hang or a missed limit, and medium marks
+a lost target figure or a case that needs more than one fault to occur.
+
+The covering runs are the testbench runs (``workload``, ``reset_clk``,
+``reset_reg``, ``errors``, ``backpressure`` and ``orderings``), the two
+protocol models and the flow's own checks. None of them has run yet, so every
+entry in the last column is planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 34 18
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR-1
+     - high
+     - A trained predictor names lines that are already cached. Each prefetch
+       takes an outstanding-line entry, and the next step on that line joins it
+       and waits a DRAM round trip of about 20 cycles a level, so a warm
+       four-level walk takes about 84 cycles against 48. If the tag hit wins
+       instead, the prefetch fill puts the line in a second way, and a later
+       lookup matches two ways.
+     - A prediction is prefetched only when its line is neither cached nor
+       outstanding, and a fill for a line that is already cached is dropped.
+     - ``workload`` (``warm_batch_cycles``), and an assertion in every run that
+       no set holds one line in two ways (planned)
+   * - DR-2
+     - high
+     - Walk A's line R is filled in cycle t, which wakes A and frees its entry.
+       Walk B's step on R is in stage 1 in cycle t, finds no tag yet, matches
+       the entry and joins it on the edge that frees it. No second fill comes,
+       and B never completes.
+     - Stage 1 compares its line with the line in the fill register and takes
+       a match as a hit one cycle later.
+     - pipeline model, and ``orderings`` with two walks of one root whose
+       second step arrives in the fill cycle (planned)
+   * - DR-3
+     - high
+     - The half-line banks are single-port SRAMs without a write mask. A step
+       that reads set 3, way 1 in stage 2 meets the fill writing that way in
+       the same cycle, with no stall or replay. The tombstone merge is a
+       read-modify-write with no bank cycle of its own.
+     - A fill always takes both banks and never waits. A step that meets it, or
+       that uses the fill's victim way, goes back to stage 1, and the victim
+       avoids ways held by steps where it can. The leaf merges its tombstone
+       into the half line read in stage 2 and writes it back in a free bank
+       cycle (see DR-11), with a bypass for later steps on that half line.
+     - pipeline model, and ``orderings`` with a fill and a step on one set in
+       one cycle and with two leaf writes to one half line (planned)
+   * - DR-4
+     - high
+     - A back-invalidate with tag 0 is out when ``rst_n`` alone is pulsed.
+       After the reset a new write takes tag 0, and the host's old response
+       releases its record early. The same reuse of a read tag lets an old node
+       line be parsed as an argument line, which deals walks that write stray
+       tombstones.
+     - The read and invalidate scoreboards are cleared only by their responses
+       or by both resets together. Responses for tags issued before ``rst_n``
+       are dropped, and ``cmd_ready`` stays 0 after ``rst_n`` until those tags
+       have drained.
+     - ``reset_clk`` with reads and back-invalidates outstanding at ``rst_n``,
+       then a command in the first cycle after the reset (planned)
+   * - DR-5
+     - high
+     - The SRAMs draw 22 mW a slice in strips along the north and south edges,
+       about 2.9 W/mm\ :sup:`2` and more where banks face each other across a
+       channel. Fed from bumps 50 um apart, the top's drop from the SRAMs alone
+       comes to about 2.6%, more than the top's first share.
+     - The limit is split as 0.6% in the slice and 2.4% at the top. The bumps
+       go to sign-off as pad footprints on the M9 straps, M8 and M9 straps are
+       densest over the SRAM strips, and a top IR estimate at the floorplan
+       confirms the grid.
+     - IR estimate at the top's floorplan, then the sign-off IR check at both
+       levels (planned)
+   * - DR-6
+     - high
+     - The tree builder does not balance gated branches below fixed tap nets,
+       and it puts hardened blocks on a separate macro tree. A gated top
+       register 84 ps late and a slice register 35 ps early are 119 ps apart,
+       against 100 ps.
+     - After the tree, the flow measures the gated groups and the slice
+       registers flat and pads the early branches on their leaf nets until the
+       skew split holds. Skew is the spread of arrival at registers that
+       exchange data, at each corner.
+     - the flat skew script after the top's clock tree, and sign-off (planned)
+   * - DR-7
+     - medium
+     - Batch N holds all 32 invalidate tracker entries for about 400 cycles.
+       Batch N+1, accepted right behind it, has its argument lines back within
+       about 40 cycles and then waits for entries, so its count reads about 390
+       against 48.
+     - A batch starts its argument fetch only when the tracker can reserve an
+       entry for each of its walks.
+     - ``workload`` with batches back to back (planned)
+   * - DR-8
+     - medium
+     - Context 3 of a slice waits on a miss with its clock gate closed. The
+       slice reset is synchronous, so the closed gate keeps the context busy
+       through the reset. The slice then runs a context short, or an old
+       response finishes a stale walk.
+     - The slice reset opens every clock gate while it is asserted.
+     - ``reset_clk`` with ``rst_n`` alone in mid-traffic, then a batch that
+       needs every context, and the four-state reset simulation (planned)
+   * - DR-9
+     - medium
+     - The predictor SRAM is 32 bits wide, while a child line address has 34
+       bits and a hit needs a valid bit. After reset or scan the entries hold
+       old or unknown data, so the first prefetch after reset depends on X.
+     - An entry holds the low 32 bits of the line address and takes the upper
+       two from the parent's line, which gives a 256 GB reach. The 256 valid
+       bits are flops beside the SRAM, cleared by reset and by a flush.
+     - the four-state reset simulation, and ``orderings`` with a child outside
+       the parent's 256 GB reach (planned)
+   * - DR-10
+     - high
+     - The host holds a modified copy of a leaf line. The block writes the
+       tombstone, and its back-invalidate makes the host write its copy back,
+       which overwrites the tombstone.
+     - No change to the block. A rule of use: the host writes back every
+       modified tree line before the command and stores to none of them until
+       the batch completes.
+     - an assertion in the testbench's host model in every run, and the message
+       model (planned)
+   * - DR-11
+     - high
+     - A leaf step with a tombstone of 0 merges it, and a later step takes the
+       merged half line through the bypass. A fill then meets the leaf step's
+       write-back and the leaf step replays. It reads its own tombstone back,
+       ends EMPTY and never writes memory.
+     - A leaf step never replays after its merge. A write buffer with room for
+       every leaf step in flight holds the merged half line until the bank is
+       free and serves later steps on it. If a fill takes that way first, the
+       buffered bank write is dropped, and the memory write still goes out.
+       Each walk makes exactly one write and one record.
+     - pipeline model, ``orderings`` with a fill in a leaf step's write-back
+       cycle and a tombstone of 0, and a check in every run of one write and
+       one record per walk (planned)
+   * - DR-12
+     - high
+     - ``rst_n`` falls asynchronously in the cycle in which ``rdreq_*``
+       accepts a read. The scoreboard flop resets while the port completes the
+       transfer, so the tag is out with its bit clear, and a later read reuses
+       it.
+     - Both resets are synchronized on assertion and release, and all logic
+       resets synchronously. The scoreboards keep running through ``rst_n`` and
+       set a bit only in the cycle in which the request is accepted.
+     - ``reset_clk`` and ``reset_reg`` with the resets at random phases against
+       traffic, and the four-state reset simulation (planned)
+   * - DR-13
+     - high
+     - With registers on both sides of the slice boundary, the sender sees
+       ready fall two cycles late. The records it sends meanwhile find the
+       receiver full and are dropped.
+     - Ready is advance notice. Every valid cycle is a transfer, and the
+       receiver lowers ready while it still has room for ``SKID`` = 4 records.
+     - ``backpressure`` with ``wr_ready``, ``cpl_ready`` and ``rdreq_ready``
+       low in long and short bursts, and an assertion at every slice boundary
+       that no record arrives at a full receiver (planned)
+   * - DR-14
+     - medium
+     - A predictor entry trained under a larger window names a line beyond
+       the present window, and its prefetch reads memory outside it.
+     - The complete predicted line address is checked against the window
+       before the request, and a prediction outside it is dropped.
+     - ``errors`` with the window reduced between batches after the predictor
+       has trained, and an assertion in every run that each slice read lies
+       inside the window (planned)
