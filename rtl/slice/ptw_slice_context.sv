@@ -1,0 +1,155 @@
+// Walker context
+
+module ptw_slice_context
+  import ptw_pkg::*;
+#(
+  parameter int ENTRY_W = 3
+) (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_en,
+
+  // Dispatch from the request queue
+  input  logic load,
+  input  logic [WALK_ID_W-1:0] load_id,
+  input  logic [2:0] load_status,
+  input  logic [39:0] load_node,
+  input  logic [INDEX_W-1:0] load_digits,
+  input  logic [2:0] load_levels,
+  input  logic [63:0] load_tombstone,
+
+  // Step events
+  input  logic issue,
+  input  logic step_present,
+  input  logic step_replay,
+  input  logic step_wait,
+  input  logic [ENTRY_W-1:0] wait_entry,
+  input  logic wake_valid,
+  input  logic [ENTRY_W-1:0] wake_entry,
+  input  logic step_next,
+  input  logic [39:0] next_node,
+  input  logic step_end,
+  input  logic [2:0] end_status,
+  input  logic [36:0] end_address,
+  input  logic retire,
+
+  output logic idle,
+  output logic ready,
+  output logic done,
+  output logic at_leaf,
+  output logic [WALK_ID_W-1:0] id,
+  output logic [2:0] status,
+  output logic [2:0] level,
+  output logic [39:0] node,
+  output logic [5:0] digit,
+  output logic [63:0] tombstone
+);
+
+  typedef enum logic [2:0] {
+    IDLE = 3'd0,
+    READY = 3'd1,
+    BUSY = 3'd2,
+    WAIT = 3'd3,
+    DONE = 3'd4
+  } state_t;
+
+  state_t state;
+  logic [ENTRY_W-1:0] entry;
+  logic [INDEX_W-1:0] digits;
+  logic [2:0] levels;
+  logic woken;
+  logic state_enable;
+  logic walk_clk;
+  logic state_clk;
+
+  assign woken = wake_valid && (state == WAIT) && (entry == wake_entry);
+  // Open the gate on the step's presence in a stage, not on its outcome, to keep the enable early
+  assign state_enable = load || issue || step_present || woken || retire;
+
+  // Gate the walk fields and the step state apart
+  ptw_icg u_walk_gate (
+    .clk(clk),
+    .enable(load || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(walk_clk)
+  );
+
+  ptw_icg u_state_gate (
+    .clk(clk),
+    .enable(state_enable || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(state_clk)
+  );
+
+  // Fixed walk fields
+  always_ff @(posedge walk_clk) begin
+    id <= load_id;
+    levels <= load_levels;
+    tombstone <= load_tombstone;
+  end
+
+  // Step state
+  always_ff @(posedge state_clk) begin
+    if (!rst_n) begin
+      state <= IDLE;
+    end else if (load) begin
+      state <= (load_status == STATUS_DONE) ? READY : DONE;
+    end else if (issue) begin
+      state <= BUSY;
+    end else if (step_replay || woken || step_next) begin
+      state <= READY;
+    end else if (step_wait) begin
+      state <= WAIT;
+    end else if (step_end) begin
+      state <= DONE;
+    end else if (retire) begin
+      state <= IDLE;
+    end
+  end
+
+  // Walk progress
+  always_ff @(posedge state_clk) begin
+    if (load) begin
+      status <= load_status;
+      level <= 3'd0;
+      node <= (load_status == STATUS_DONE) ? load_node : '0;
+      digits <= load_digits;
+    end else if (step_next) begin
+      level <= level + 3'd1;
+      node <= next_node;
+      digits <= {digits[INDEX_W-7:0], 6'd0};
+    end else if (step_end) begin
+      status <= end_status;
+      node <= {end_address, 3'd0};
+    end
+  end
+
+  always_ff @(posedge state_clk) begin
+    if (state == BUSY) begin
+      entry <= wait_entry;
+    end
+  end
+
+  assign idle = state == IDLE;
+  assign ready = state == READY;
+  assign done = state == DONE;
+  assign at_leaf = level == (levels - 3'd1);
+  assign digit = digits[INDEX_W-1:INDEX_W-6];
+
+  // Check that events arrive only in the expected state
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!load || (state == IDLE))
+        else $error("context loaded while busy");
+      assert (!issue || (state == READY))
+        else $error("context issued while not ready");
+      assert (!(step_replay || step_wait || step_next || step_end) || (state == BUSY))
+        else $error("step event for a context without a step");
+      assert (!retire || (state == DONE))
+        else $error("context retired before its end");
+    end
+  end
+`endif
+
+endmodule

@@ -1,0 +1,238 @@
+// Walker contexts, step issue and leaf records
+
+module ptw_slice_walkers
+  import ptw_pkg::*;
+#(
+  parameter int CONTEXT_W = 3,
+  parameter int ENTRY_W = 3
+) (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_en,
+
+  // Request queue head
+  input  logic head_valid,
+  input  logic [WALK_ID_W-1:0] head_id,
+  input  logic [2:0] head_status,
+  input  logic [39:0] head_node,
+  input  logic [INDEX_W-1:0] head_digits,
+  input  logic [2:0] head_levels,
+  input  logic [63:0] head_tombstone,
+  output logic head_take,
+
+  // Issue
+  input  logic issue_hold,
+  input  logic leaf_allowed,
+  output logic issue_valid,
+  output logic [CONTEXT_W-1:0] issue_context,
+  output logic [39:3] issue_node,
+  output logic [5:0] issue_digit,
+  output logic [2:0] issue_level,
+  output logic issue_leaf,
+
+  // Stage 1 and 2 outcomes
+  input  logic lookup_valid,
+  input  logic [CONTEXT_W-1:0] lookup_context,
+  input  logic lookup_replay,
+  input  logic lookup_wait,
+  input  logic [ENTRY_W-1:0] lookup_entry,
+  input  logic read_valid,
+  input  logic [CONTEXT_W-1:0] read_context,
+  input  logic read_replay,
+
+  // Fill wake-up
+  input  logic wake_valid,
+  input  logic [ENTRY_W-1:0] wake_entry,
+
+  // Stage 4 outcome
+  input  logic decode_valid,
+  input  logic [CONTEXT_W-1:0] decode_context,
+  input  logic decode_next,
+  input  logic [39:0] decode_node,
+  input  logic decode_end,
+  input  logic [2:0] decode_status,
+  input  logic [36:0] decode_address,
+
+  // Tombstone for the stage 3 merge
+  input  logic [CONTEXT_W-1:0] merge_context,
+  output logic [63:0] merge_tombstone,
+
+  // Leaf records
+  input  logic leaf_ready,
+  output logic leaf_valid,
+  output logic [WALK_ID_W-1:0] leaf_id,
+  output logic [2:0] leaf_status,
+  output logic [2:0] leaf_level,
+  output logic [SLOT_W-1:0] leaf_addr,
+  output logic [63:0] leaf_data
+);
+
+  logic [WALKERS-1:0] context_idle;
+  logic [WALKERS-1:0] context_ready;
+  logic [WALKERS-1:0] context_done;
+  logic [WALKERS-1:0] context_leaf;
+  logic [WALK_ID_W-1:0] context_id [WALKERS];
+  logic [2:0] context_status [WALKERS];
+  logic [2:0] context_level [WALKERS];
+  logic [39:0] context_node [WALKERS];
+  logic [5:0] context_digit [WALKERS];
+  logic [63:0] context_tombstone [WALKERS];
+
+  logic [WALKERS-1:0] load_grant;
+  logic [WALKERS-1:0] issue_request;
+  logic [WALKERS-1:0] issue_grant;
+  logic [WALKERS-1:0] retire_request;
+  logic [WALKERS-1:0] retire_grant;
+  logic retire_take;
+
+  // Dispatch to the lowest idle context
+  assign load_grant = head_valid ? (context_idle & (~context_idle + WALKERS'(1))) : '0;
+  assign head_take = context_idle != '0;
+
+  // Issue round robin among ready contexts
+  for (genvar c = 0; c < WALKERS; c++) begin : gen_request
+    assign issue_request[c] = context_ready[c] && !issue_hold && (!context_leaf[c] || leaf_allowed);
+  end
+
+  ptw_slice_arbiter #(
+    .WIDTH(WALKERS)
+  ) u_issue_arbiter (
+    .clk(clk),
+    .rst_n(rst_n),
+    .request(issue_request),
+    .advance(1'b1),
+    .grant(issue_grant)
+  );
+
+  assign issue_valid = issue_grant != '0;
+
+  always_comb begin
+    issue_context = '0;
+    issue_node = '0;
+    issue_digit = '0;
+    issue_level = '0;
+    issue_leaf = 1'b0;
+    for (int c = 0; c < WALKERS; c++) begin
+      if (issue_grant[c]) begin
+        issue_context = CONTEXT_W'(c);
+        issue_node = context_node[c][39:3];
+        issue_digit = context_digit[c];
+        issue_level = context_level[c];
+        issue_leaf = context_leaf[c];
+      end
+    end
+  end
+
+  // Contexts
+  for (genvar c = 0; c < WALKERS; c++) begin : gen_context
+    ptw_slice_context #(
+      .ENTRY_W(ENTRY_W)
+    ) u_context (
+      .clk(clk),
+      .rst_n(rst_n),
+      .scan_en(scan_en),
+      .load(load_grant[c]),
+      .load_id(head_id),
+      .load_status(head_status),
+      .load_node(head_node),
+      .load_digits(head_digits),
+      .load_levels(head_levels),
+      .load_tombstone(head_tombstone),
+      .issue(issue_grant[c]),
+      .step_present((lookup_valid && (lookup_context == CONTEXT_W'(c)))
+                    || (read_valid && (read_context == CONTEXT_W'(c)))
+                    || (decode_valid && (decode_context == CONTEXT_W'(c)))),
+      .step_replay((lookup_valid && lookup_replay && (lookup_context == CONTEXT_W'(c)))
+                   || (read_valid && read_replay && (read_context == CONTEXT_W'(c)))),
+      .step_wait(lookup_valid && lookup_wait && (lookup_context == CONTEXT_W'(c))),
+      .wait_entry(lookup_entry),
+      .wake_valid(wake_valid),
+      .wake_entry(wake_entry),
+      .step_next(decode_valid && decode_next && (decode_context == CONTEXT_W'(c))),
+      .next_node(decode_node),
+      .step_end(decode_valid && decode_end && (decode_context == CONTEXT_W'(c))),
+      .end_status(decode_status),
+      .end_address(decode_address),
+      .retire(retire_grant[c] && retire_take),
+      .idle(context_idle[c]),
+      .ready(context_ready[c]),
+      .done(context_done[c]),
+      .at_leaf(context_leaf[c]),
+      .id(context_id[c]),
+      .status(context_status[c]),
+      .level(context_level[c]),
+      .node(context_node[c]),
+      .digit(context_digit[c]),
+      .tombstone(context_tombstone[c])
+    );
+  end
+
+  assign merge_tombstone = context_tombstone[merge_context];
+
+  // Leaf record pin registers
+  logic leaf_ready_pin;
+  logic leaf_clk;
+  logic [2:0] retire_status;
+  logic [WALK_ID_W-1:0] retire_id;
+  logic [2:0] retire_level;
+  logic [39:3] retire_node;
+  logic [63:0] retire_tombstone;
+
+  assign retire_request = context_done;
+
+  ptw_slice_arbiter #(
+    .WIDTH(WALKERS)
+  ) u_retire_arbiter (
+    .clk(clk),
+    .rst_n(rst_n),
+    .request(retire_request),
+    .advance(retire_take),
+    .grant(retire_grant)
+  );
+
+  // Send only after a cycle with ready seen
+  assign retire_take = leaf_ready_pin && (retire_grant != '0);
+
+  always_comb begin
+    retire_id = '0;
+    retire_status = '0;
+    retire_level = '0;
+    retire_node = '0;
+    retire_tombstone = '0;
+    for (int c = 0; c < WALKERS; c++) begin
+      if (retire_grant[c]) begin
+        retire_id = context_id[c];
+        retire_status = context_status[c];
+        retire_level = context_level[c];
+        retire_node = context_node[c][39:3];
+        retire_tombstone = context_tombstone[c];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      leaf_ready_pin <= 1'b0;
+      leaf_valid <= 1'b0;
+    end else begin
+      leaf_ready_pin <= leaf_ready;
+      leaf_valid <= retire_take;
+    end
+  end
+
+  ptw_icg u_leaf_gate (
+    .clk(clk),
+    .enable(retire_take || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(leaf_clk)
+  );
+
+  always_ff @(posedge leaf_clk) begin
+    leaf_id <= retire_id;
+    leaf_status <= retire_status;
+    leaf_level <= retire_level;
+    leaf_addr <= retire_node;
+    leaf_data <= (retire_status == STATUS_DONE) ? retire_tombstone : '0;
+  end
+
+endmodule
