@@ -1,0 +1,39 @@
+# Tool commands
+
+TOOLS_MK := 1
+THREADS ?= 8
+
+# Synthesis
+SYNTHESIS = gatesyn tools/synth.tcl
+
+# Place and route, one script a session
+LAYOUT = laypnr -exit
+
+# Equivalence
+REFERENCE = gatesyn ref
+EQUIVALENCE = eqcheck --config
+
+# Simulation
+SIMULATOR = poppy
+
+# Equivalence of a placed netlist with its RTL: top, build folder, sources
+# The checker refuses linked paths and inputs in its own folder, so it runs in the real folder with its
+# inputs one below. Scan enable is held low, and the scan outputs are left out of both designs.
+EQUIVALENCE_LIBS = $(shell tclsh flow/common/platform.tcl SS)
+define equivalence_check
+	rm -rf $(2)/equivalence
+	mkdir -p $(2)/equivalence/inputs
+	gatesyn ref --top $(1) $(addprefix --lib ,$(EQUIVALENCE_LIBS)) --remove-port scan_out \
+		-o $(2)/equivalence/inputs/reference.v $(3) > $(2)/equivalence/reference.log 2>&1 \
+		|| { tail -n 30 $(2)/equivalence/reference.log; exit 1; }
+	cp $(2)/place_scanless.v $(2)/equivalence/inputs/netlist.v
+	cp -r $(2)/stages $(2)/equivalence/inputs/stages
+	sed -e 's|TOP|$(1)|g' -e "s|LIBRARIES|'$(subst $(space),'$(comma) ',$(EQUIVALENCE_LIBS))'|" -e 's|THREADS|$(THREADS)|' \
+		tools/equivalence.yaml > $(2)/equivalence/job.yaml
+	cd $$(realpath $(2)/equivalence) && eqcheck --config job.yaml > check.log 2>&1 \
+		|| { tail -n 30 check.log; echo "$(1): equivalence not proved, see $(2)/equivalence/check.log"; exit 1; }
+	tail -n 5 $(2)/equivalence/check.log
+endef
+comma := ,
+empty :=
+space := $(empty) $(empty)
