@@ -1,0 +1,84 @@
+# Page-table walk accelerator, functional mode
+
+# Clocks
+create_clock -name clk -period 1250 [get_ports clk]
+create_clock -name reg_clk -period 10000 [get_ports reg_clk]
+set_clock_uncertainty -setup 35 [all_clocks]
+set_clock_uncertainty -hold 5 [all_clocks]
+
+# Test controls
+# Scan enable and test mode are held low so that only functional paths are timed here.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+# Port environment
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# Budgets count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set register_side [at_mean_arrival reg_clk]
+
+proc set_port_budget {patterns budget reference} {
+    set inputs {}
+    set outputs {}
+    foreach port [get_ports $patterns] {
+        if {[get_property $port direction] eq "input"} {
+            lappend inputs $port
+        } else {
+            lappend outputs $port
+        }
+    }
+    if {[llength $inputs]} {
+        set_input_delay {*}$reference -max $budget $inputs
+        set_input_delay {*}$reference -min 0 $inputs
+    }
+    if {[llength $outputs]} {
+        set_output_delay {*}$reference -max $budget $outputs
+        set_output_delay {*}$reference -min 0 $outputs
+    }
+}
+
+# Channel controller ports
+set_port_budget {rddata_*} 500 $outside
+set_port_budget {wr_*} 550 $outside
+set_port_budget {bank_*} 625 $outside
+set_port_budget {rdreq_*} 550 $outside
+set_port_budget {bi_*} 450 $outside
+set_port_budget {cmd_*} 600 $outside
+set_port_budget {cpl_*} 550 $outside
+
+# Register port
+set_port_budget {reg_req reg_write reg_addr* reg_wdata* reg_ack reg_rdata*} 4000 $register_side
+
+# Scan ports
+# Scan data moves only in shift, which has its own mode and budgets. Here the ports need only a bound, so
+# they take no outside delay, which leaves the cycle to the wires between the west edge and far slices.
+set_port_budget {scan_en test_mode scan_in* scan_out*} 0 $outside
+
+# Asynchronous resets
+# Each reset enters a two-flop synchronizer in its own domain. The zero delay only starts the path, and
+# the bound keeps the first stage's wire short.
+set_input_delay {*}$outside 0 [get_ports rst_n]
+set_input_delay {*}$register_side 0 [get_ports reg_rst_n]
+set_max_delay 1250 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
+
+# Clock domain crossings
+# clk and reg_clk are asynchronous. Configuration and status cross as held words behind a synchronized
+# handshake, so each crossing is bounded to one clk period and has no hold check.
+set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+set_max_delay 1250 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+
+# Variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Transition limits
+set_max_transition 160 [current_design]
+set_max_transition -clock_path 80 [all_clocks]

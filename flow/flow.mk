@@ -1,0 +1,146 @@
+# Implementation flow
+
+ifeq ($(TOOLS_MK),)
+include tools/tools.mk
+endif
+
+.DELETE_ON_ERROR:
+
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+FLOW_ROOT := $(CURDIR)
+FLOW_BUILD ?= build
+export FLOW_ROOT PLATFORM_DIR THREADS
+
+SLICE_BUILD = $(FLOW_BUILD)/ptw_slice
+TOP_BUILD = $(FLOW_BUILD)/ptw
+
+# Sources by level
+RTL_COMMON = rtl/ptw_pkg.sv $(filter-out rtl/lib/model/%,$(wildcard rtl/lib/*.sv))
+SLICE_SOURCES ?= $(RTL_COMMON) $(wildcard rtl/slice/*.sv)
+TOP_SOURCES ?= $(RTL_COMMON) $(wildcard rtl/top/*.sv) rtl/slice/ptw_slice.sv
+
+FLOW_COMMON = $(filter-out flow/common/clock.tcl,$(wildcard flow/common/*.tcl))
+SLICE_FLOW = $(FLOW_COMMON) $(wildcard flow/ptw_slice/*.tcl)
+TOP_FLOW = $(FLOW_COMMON) $(wildcard flow/ptw/*.tcl)
+
+# Run one layout stage: level, build folder, stage, log
+layout_stage = LEVEL=$(1) BUILD_DIR=$(2) $(LAYOUT) flow/stages/$(3).tcl > $(2)/$(3).log 2>&1 \
+	|| { tail -n 40 $(2)/$(3).log; echo "$(1): $(3) failed, see $(2)/$(3).log"; exit 1; }
+
+.PHONY: synth-slice floorplan-slice place-slice views-slice cts-slice
+.PHONY: synth-top floorplan-top place-top cts-top flow-images
+.PHONY: ci-flow ci-equivalence ci-floorplan-check ci-floorplan-check-fails floorplan-check-slice floorplan-check-top
+
+# Slice
+synth-slice: $(SLICE_BUILD)/synth.v
+floorplan-slice: $(SLICE_BUILD)/floorplan.odb
+place-slice: $(SLICE_BUILD)/place.odb
+views-slice: $(SLICE_BUILD)/views/ptw_slice.lef
+
+$(SLICE_BUILD)/synth.v: $(SLICE_SOURCES) constraints/ptw_slice_func.sdc tools/synth.tcl flow/common/platform.tcl
+	mkdir -p $(@D)
+	SYNTH_TOP=ptw_slice SYNTH_SOURCES="$(SLICE_SOURCES)" SYNTH_BLACKBOX= \
+	SYNTH_SDC=constraints/ptw_slice_func.sdc SYNTH_OUT=$(@D) FLOW_DIR=flow \
+	$(SYNTHESIS) > $(@D)/synth.log 2>&1 || { tail -n 40 $(@D)/synth.log; exit 1; }
+
+$(SLICE_BUILD)/floorplan.odb: $(SLICE_BUILD)/synth.v $(SLICE_FLOW) flow/stages/floorplan.tcl constraints/ptw_slice_func.sdc
+	$(call layout_stage,ptw_slice,$(SLICE_BUILD),floorplan)
+
+$(SLICE_BUILD)/place.odb: $(SLICE_BUILD)/floorplan.odb flow/stages/place.tcl
+	$(call layout_stage,ptw_slice,$(SLICE_BUILD),place)
+
+# Abstract and a timing model for each corner, each corner in a session of its own
+$(SLICE_BUILD)/views/ptw_slice.lef: $(SLICE_BUILD)/place.odb flow/stages/views.tcl
+	mkdir -p $(@D)
+	CORNER=SS $(call layout_stage,ptw_slice,$(SLICE_BUILD),views)
+	mv $(SLICE_BUILD)/views.log $(SLICE_BUILD)/views_SS.log
+	CORNER=FF $(call layout_stage,ptw_slice,$(SLICE_BUILD),views)
+	mv $(SLICE_BUILD)/views.log $(SLICE_BUILD)/views_FF.log
+
+# Clock tree, a first version
+cts-slice: $(SLICE_BUILD)/cts.odb
+
+$(SLICE_BUILD)/cts.odb: $(SLICE_BUILD)/place.odb flow/stages/cts.tcl flow/common/clock.tcl flow/ptw_slice/clock.tcl
+	$(call layout_stage,ptw_slice,$(SLICE_BUILD),cts)
+
+# Netlist without scan outputs for the equivalence check
+$(SLICE_BUILD)/place_scanless.v: $(SLICE_BUILD)/place.odb flow/stages/scanless.tcl
+	$(call layout_stage,ptw_slice,$(SLICE_BUILD),scanless)
+
+# Top
+synth-top: $(TOP_BUILD)/synth.v
+floorplan-top: $(TOP_BUILD)/floorplan.odb
+place-top: $(TOP_BUILD)/place.odb
+
+$(TOP_BUILD)/synth.v: $(TOP_SOURCES) constraints/ptw_func.sdc tools/synth.tcl flow/common/platform.tcl
+	mkdir -p $(@D)
+	SYNTH_TOP=ptw SYNTH_SOURCES="$(TOP_SOURCES)" SYNTH_BLACKBOX=ptw_slice \
+	SYNTH_SDC=constraints/ptw_func.sdc SYNTH_OUT=$(@D) FLOW_DIR=flow \
+	$(SYNTHESIS) > $(@D)/synth.log 2>&1 || { tail -n 40 $(@D)/synth.log; exit 1; }
+
+$(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/synth.v $(SLICE_BUILD)/views/ptw_slice.lef $(TOP_FLOW) flow/stages/floorplan.tcl constraints/ptw_func.sdc
+	$(call layout_stage,ptw,$(TOP_BUILD),floorplan)
+
+$(TOP_BUILD)/place.odb: $(TOP_BUILD)/floorplan.odb flow/stages/place.tcl
+	$(call layout_stage,ptw,$(TOP_BUILD),place)
+
+cts-top: $(TOP_BUILD)/cts.odb
+
+$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/place.odb flow/stages/cts.tcl flow/common/clock.tcl flow/ptw/clock.tcl
+	$(call layout_stage,ptw,$(TOP_BUILD),cts)
+
+# Pictures of the placed levels
+flow-images: doc/images/ptw_slice_placed.png doc/images/ptw_placed.png
+
+# Draw at 0.2 um a pixel, then shrink to a small picture of 32 colours
+image_stage = LEVEL=$(1) BUILD_DIR=$(2) IMAGE=$(3) QT_QPA_PLATFORM=offscreen \
+	openroad -no_splash -exit flow/stages/image.tcl > $(2)/image.log 2>&1 \
+	|| { tail -n 20 $(2)/image.log; exit 1; }; \
+	convert $(3) -resize '1400x>' -colors 32 $(3)
+
+doc/images/ptw_slice_placed.png: $(SLICE_BUILD)/place.odb flow/stages/image.tcl
+	mkdir -p $(@D)
+	$(call image_stage,ptw_slice,$(SLICE_BUILD),$@)
+
+doc/images/ptw_placed.png: $(TOP_BUILD)/place.odb flow/stages/image.tcl
+	mkdir -p $(@D)
+	$(call image_stage,ptw,$(TOP_BUILD),$@)
+
+# Continuous integration
+# The slice is synthesized, floorplanned and placed afresh in a folder of its own, and the top is
+# synthesized for its early sign-off run.
+CI_BUILD = $(FLOW_BUILD)/ci/ptw_slice
+
+ci-flow:
+	rm -rf $(CI_BUILD) $(FLOW_BUILD)/ci/ptw
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) FLOW_BUILD=$(FLOW_BUILD)/ci place-slice synth-top
+
+# The last netlist of that flow against the slice's RTL
+ci-equivalence:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) FLOW_BUILD=$(FLOW_BUILD)/ci $(CI_BUILD)/place_scanless.v
+	$(call equivalence_check,ptw_slice,$(CI_BUILD),$(SLICE_SOURCES))
+
+# Files for the early sign-off runs
+SLICE_EARLY_DEF = $(CI_BUILD)/place.def
+TOP_EARLY_NETLIST = $(FLOW_BUILD)/ci/ptw/synth.v
+
+# Floorplan and scan targets on a placed level
+floorplan_check = LEVEL=$(1) BUILD_DIR=$(2) SETTINGS=$(3) openroad -no_splash -exit scripts/check_floorplan.tcl
+
+ci-floorplan-check:
+	$(call floorplan_check,ptw_slice,$(CI_BUILD),)
+
+# The settings of tests/cases break three targets, and each must be reported.
+ci-floorplan-check-fails:
+	$(call floorplan_check,ptw_slice,$(CI_BUILD),tests/cases/floorplan_bad_settings.tcl) \
+		> $(CI_BUILD)/floorplan_bad.log 2>&1; test $$? -eq 1
+	grep "^FAIL routing layers end at M7" $(CI_BUILD)/floorplan_bad.log
+	grep "^FAIL the flow sizes the core for 60" $(CI_BUILD)/floorplan_bad.log
+	grep "^FAIL the SRAM halo of 1.0 um" $(CI_BUILD)/floorplan_bad.log
+
+floorplan-check-slice: $(SLICE_BUILD)/place.odb
+	$(call floorplan_check,ptw_slice,$(SLICE_BUILD),)
+
+floorplan-check-top: $(TOP_BUILD)/place.odb
+	$(call floorplan_check,ptw,$(TOP_BUILD),)

@@ -1,0 +1,32 @@
+# Walk slice settings
+
+set design ptw_slice
+set sdc_file $flow_root/constraints/ptw_slice_func.sdc
+
+# Outline
+# The width fits four slices and three 10 um channels in the top's 680 um. The height follows
+# from the cell and SRAM area at the target utilization.
+set slice_width 160.38
+set target_utilization 0.53
+
+# Routing
+set min_layer M2
+set max_layer M6
+
+# SRAM keep-out
+# Rows stop 2 um from each SRAM. Beside the pin edge the density is capped for a strip, which
+# keeps room for the hold buffers on the SRAM inputs.
+set macro_halo 2.0
+set pin_strip 10.0
+set pin_strip_density 50
+
+# Pins
+set pin_layer M3
+set pin_pitch 0.072
+set group_gap 1.5
+
+# Placement
+set place_density 0.62
+
+# Scan chains run in serpentine bands of this height
+set scan_band 10.0
