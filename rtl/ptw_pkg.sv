@@ -3,12 +3,12 @@
 package ptw_pkg;
 
   // Slice sizing
-  localparam int WALKERS = 8;
+  localparam int WALKERS = 6;
   localparam int OUTSTANDING = 8;
   localparam int SKID = 4;
 
   // Scan chains
-  localparam int SLICE_SCAN_CHAINS = 12;
+  localparam int SLICE_SCAN_CHAINS = 15;
   localparam int TOP_SCAN_CHAINS = 8;
   localparam int SCAN_CHAINS = 8 * SLICE_SCAN_CHAINS + TOP_SCAN_CHAINS;
 
