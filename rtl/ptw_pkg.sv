@@ -9,7 +9,7 @@ package ptw_pkg;
 
   // Scan chains
   localparam int SLICE_SCAN_CHAINS = 15;
-  localparam int TOP_SCAN_CHAINS = 8;
+  localparam int TOP_SCAN_CHAINS = 34;
   localparam int SCAN_CHAINS = 8 * SLICE_SCAN_CHAINS + TOP_SCAN_CHAINS;
 
   // Address widths
