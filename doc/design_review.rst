@@ -11,8 +11,8 @@ a lost target figure or a case that needs more than one fault to occur.
 
 The covering runs are the testbench runs (``workload``, ``reset_clk``,
 ``reset_reg``, ``errors``, ``backpressure`` and ``orderings``), the two
-protocol models and the flow's own checks. None of them has run yet, so every
-entry in the last column is planned.
+protocol models and the flow's own checks. No covering run has been
+confirmed for any row yet, so every entry in the last column is planned.
 
 .. list-table::
    :header-rows: 1
@@ -51,11 +51,12 @@ entry in the last column is planned.
        that reads set 3, way 1 in stage 2 meets the fill writing that way in
        the same cycle, with no stall or replay. The tombstone merge is a
        read-modify-write with no bank cycle of its own.
-     - A fill always takes both banks and never waits. A step that meets it, or
-       that uses the fill's victim way, goes back to stage 1, and the victim
-       avoids ways held by steps where it can. The leaf merges its tombstone
-       into the half line read in stage 2 and writes it back in a free bank
-       cycle (see DR-11), with a bypass for later steps on that half line.
+     - An installing fill always takes both banks and never waits. A step in
+       stage 2 in the fill's write cycle, or in stage 1 on the victim way,
+       replays, and the victim avoids ways held by steps where it can. The
+       leaf merges its tombstone into the half line read in stage 2 and writes
+       it back in stage 4, in a bank cycle that issue leaves free for it (see
+       DR-11), with a bypass for later steps on that half line.
      - pipeline model, and ``orderings`` with a fill and a step on one set in
        one cycle and with two leaf writes to one half line (planned)
    * - DR-4
@@ -138,11 +139,14 @@ entry in the last column is planned.
        merged half line through the bypass. A fill then meets the leaf step's
        write-back and the leaf step replays. It reads its own tombstone back,
        ends EMPTY and never writes memory.
-     - A leaf step never replays after its merge. A write buffer with room for
-       every leaf step in flight holds the merged half line until the bank is
-       free and serves later steps on it. If a fill takes that way first, the
-       buffered bank write is dropped, and the memory write still goes out.
-       Each walk makes exactly one write and one record.
+     - A leaf step never replays after its merge. Issue pauses one cycle two
+       cycles after every leaf issue, which gives the write-back its bank
+       cycle. A write-back that meets a fill waits in a two-entry write buffer,
+       which serves later steps on that half line, and leaf issue is throttled
+       so that the buffer and the leaf steps in flight hold at most 2. If a
+       fill replaces that way first, the write-back is dropped from the cache,
+       and the memory write still goes out. Each walk makes exactly one write
+       and one record.
      - pipeline model, ``orderings`` with a fill in a leaf step's write-back
        cycle and a tombstone of 0, and a check in every run of one write and
        one record per walk (planned)
@@ -163,7 +167,8 @@ entry in the last column is planned.
        ready fall two cycles late. The records it sends meanwhile find the
        receiver full and are dropped.
      - Ready is advance notice. Every valid cycle is a transfer, and the
-       receiver lowers ready while it still has room for ``SKID`` = 4 records.
+       receiver keeps ready at 1 only while more than ``SKID`` = 4 entries of
+       its queue are free.
      - ``backpressure`` with ``wr_ready``, ``cpl_ready`` and ``rdreq_ready``
        low in long and short bursts, and an assertion at every slice boundary
        that no record arrives at a full receiver (planned)
@@ -176,3 +181,17 @@ entry in the last column is planned.
      - ``errors`` with the window reduced between batches after the predictor
        has trained, and an assertion in every run that each slice read lies
        inside the window (planned)
+   * - DR-15
+     - high
+     - A walk's tombstone merge into line R is in the slice, and its masked
+       write waits on ``wr_*`` with ``wr_ready`` low. A fill for another line
+       of the set replaces R, and a later step misses on R. Its read is
+       accepted on ``rdreq_*`` before the write, so the refilled copy of R
+       holds the slot's earlier entry, and a later walk to that slot reads it
+       in place of the tombstone.
+     - No change to the block. The order is free and stated in the interface
+       specification (Where requests meet). Only a later walk to that same
+       slot can see the earlier entry, other slots and memory are correct, and
+       the rules of use ask for the flush bit where it matters.
+     - ``orderings`` with ``wr_ready`` held low while R is replaced and read
+       again (planned)

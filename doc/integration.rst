@@ -1,7 +1,7 @@
 Chilwa-PTW integration notes
 ============================
 
-``ptw`` is a hard block of 680 x 260 um that sits in the strip along one
+``ptw`` is a hard block of 675.97 x 276.75 um that sits in the strip along one
 DDR5-6400 channel controller, with its wide ports on the long north edge facing
 that controller. A CXL memory-expander controller places four instances, one
 per channel. The instances share nothing: each has its own clocks, resets,
@@ -50,7 +50,10 @@ When ``rst_n`` alone is asserted, the block withdraws any request it is
 presenting on ``wr_*``, ``rdreq_*``, ``bi_req_*`` or ``cpl_*``, so valid can
 fall without a transfer. The channel controller and the host must still answer
 every read and back-invalidate that they accepted before the reset. The block
-drops those answers and holds ``cmd_ready`` at 0 until they have all arrived.
+drops every answer until they have all arrived, and holds ``cmd_ready`` at 0
+until then and until its configuration has crossed again. A controller that
+never answers keeps ``cmd_ready`` at 0 until both resets are asserted
+together.
 
 
 Port timing
@@ -133,10 +136,12 @@ The modes are ``func`` and ``shift``. In ``func``, ``scan_en`` and
      - ``SCAN_CHAINS``
      - one bit per chain
 
-``SCAN_CHAINS`` is ``8 * SLICE_SCAN_CHAINS + TOP_SCAN_CHAINS``, set at the
-first synthesis (104 with the present estimates). No chain holds more than 600
-flops. The ``reg_clk`` flops have chains of their own and shift on
-``reg_clk``, and all other chains shift on ``clk``.
+``SCAN_CHAINS`` is ``8 * SLICE_SCAN_CHAINS + TOP_SCAN_CHAINS`` =
+8 x 15 + 34 = 154, set from the first synthesis. Bits [15\ *n* + 14 : 15\ *n*]
+of ``scan_in`` and ``scan_out`` belong to slice *n*, and bits [153:120] to the
+block's top level. No chain holds more than 600 flops. The ``reg_clk`` flops
+have chains of their own and shift on ``reg_clk``, and all other chains shift
+on ``clk``.
 
 
 Pins
@@ -154,8 +159,8 @@ Pins
        channel controller's order (1,966 pins)
    * - west
      - ``reg_clk``, ``reg_rst_n``, the register port, ``scan_en``,
-       ``test_mode``, ``scan_in`` and ``scan_out``, within the 80 um of the
-       top's spine
+       ``test_mode``, ``scan_in`` and ``scan_out`` (395 pins), within the 80 um
+       of the top's spine
    * - east, south
      - none
 

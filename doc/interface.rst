@@ -232,7 +232,10 @@ run at 100 MHz.
      - 4 ns
 
 ``SCAN_CHAINS`` is ``8 * SLICE_SCAN_CHAINS + TOP_SCAN_CHAINS`` from
-``ptw_pkg``. In the ``func`` mode ``scan_en`` and ``test_mode`` are 0.
+``ptw_pkg``, 8 x 15 + 34 = 154. Bits [15\ *n* + 14 : 15\ *n*] of ``scan_in``
+and ``scan_out`` carry the 15 chains of slice *n*, and bits [153:120] the 34
+chains of the top's own logic. In the ``func`` mode ``scan_en`` and
+``test_mode`` are 0.
 
 Addresses on the ports are line addresses, bits [39:6] of a 40-bit device byte
 address. Data buses are little endian: byte *i* of a line is
@@ -263,7 +266,8 @@ The channel controller and the host must keep these rules:
 * A read returns every write to its line that ``wr_*`` accepted before
   ``rdreq_*`` accepted the read.
 
-A response whose tag is not outstanding is ignored.
+A response whose tag is not outstanding is dropped, at any time. While the
+block drains after ``rst_n`` it drops every response (see `Resets`_).
 
 
 Commands
@@ -314,12 +318,34 @@ the upper half of the last line is ignored.
      - levels
      - bits [2:0] give the number of node levels (1 to 6), other bits ignored
 
-``cmd_ready`` is 0 while the clk domain is in reset, while it drains after
-``rst_n`` (see `Resets`_), while ``CONTROL.enable`` is 0 in the clk domain's
-copy, and whenever the block cannot take a new command yet. Only one batch
-fetches its argument lines at a time, and a batch starts its fetch only when
-the invalidate tracker can reserve an entry for each of its walks. Several
-batches can be walking at once.
+Accepted commands wait in a short queue and start in the order of
+acceptance. ``cmd_ready`` is 0 while the clk domain is in reset, until the
+first configuration handshake after ``rst_n`` has completed, while the block
+drains after ``rst_n`` (see `Resets`_), while ``CONTROL.enable`` is 0 in the
+clk domain's copy, and while the queue is full.
+
+The batch at the head of the queue starts once every argument line of the
+previous batch has been dealt and both of these hold:
+
+* The walks of the batches in flight that still hold a reservation, plus the
+  new batch's walks, are at most 32. A walk's reservation ends when its record
+  enters the completion stage, shortly before ``cpl_*``, so a batch can start
+  while a few records of earlier walks still wait for ``cpl_ready``.
+* Fewer than 8 batches are in flight, and none of them has the new batch's id.
+  A command that repeats the id of a batch in flight waits until that batch's
+  last record has left, so the last bit of a record always refers to one
+  batch.
+
+A batch is in flight from its start until its last record leaves. Once it has
+started, and after the flush if it asks for one (see `Flush`_), it fetches its
+argument lines. Several batches can be walking at once, but only one fetches
+at a time. The reads of its lines enter the bank scheduler in the order of the
+lines, 0 to ceil(*N*/2) - 1, and the scheduler may reorder them. At most 8
+argument lines are requested and not yet dealt at any time, so a batch of more
+than 16 walks takes two read round trips. Lines are dealt to the slices in the
+order in which they arrive on ``rddata_*``, and each walk keeps the number
+given by its line's tag. The next batch starts once every line of the current
+batch has been dealt.
 
 
 Walks
@@ -391,7 +417,7 @@ root pointer's bits [39:6]::
 All walks of one tree therefore run in the same slice. Each slice holds a line
 cache of 64 lines (4 ways of 16 sets) that keeps its lines from batch to batch,
 and a predictor that prefetches the child line that the last walk through a
-slot used.
+node used. `Slice boundary`_ gives their rules.
 
 
 Memory traffic
@@ -421,17 +447,19 @@ read issued before a flush, which does not count as outstanding after it (see
 `Flush`_).
 
 With ``CONTROL.prefetch`` set, a slice can also read the line that its
-predictor names for the next level. The predicted line address is checked
-against the window (``line < WINDOW``) before the request, and a prediction
-outside the window is dropped. A prefetch is issued only for a line that is
-neither cached nor outstanding. Which lines are prefetched depends on a hash
-that the specification leaves to the implementation, so prefetches are not
-part of the checked function beyond these rules and the rule that results never
-depend on them. With ``CONTROL.prefetch`` clear, no prefetch is issued.
+predictor names for the next level (see `Predictor`_). The predicted line
+address is checked against the window (``line < WINDOW``) before the request,
+and a prediction outside the window is dropped. A prefetch is issued only for a
+line that is neither cached nor outstanding. Results never depend on
+prefetches. With ``CONTROL.prefetch`` clear, no prefetch is issued.
 
-The bank scheduler picks one read per cycle from its candidates (slice demand
-reads, slice prefetches and argument reads) using the DDR address map and the
-registered ``bank_state``.
+Slice reads reach the bank scheduler through one register per column. Column
+*c* serves slices *c* and *c* + 4 and alternates between them when both have a
+read. The scheduler holds 8 candidates and takes in one read per cycle while it
+has room, round robin over the four columns and the argument fetch. It picks
+one read per cycle from its candidates (slice demand reads, slice prefetches
+and argument reads) using the DDR address map and the registered
+``bank_state``.
 
 .. list-table::
    :header-rows: 1
@@ -450,11 +478,19 @@ registered ``bank_state``.
 
 ``bank_state`` holds bank *b* in bits [17*b+16:17*b]. Bit 16 of that field is
 1 when the bank has a row open, and bits [15:0] give the row. A candidate is an
-open-row hit when its bank is open on its row. The pick order is: candidates
-that have waited at least ``CONTROL.age_cap`` cycles, then open-row hits, then
-demand and argument reads before prefetches, then the oldest. A read presented
-on ``rdreq_*`` stays there until it is accepted, even if a better candidate
-arrives. ``bank_state`` only orders reads, and any value is legal.
+open-row hit when its bank is open on its row. A candidate's age counts the
+cycles since it entered the scheduler and saturates at 255, and the candidate
+is aged when its age is at least ``CONTROL.age_cap``. The pick order is:
+
+#. the oldest aged candidate,
+#. then open-row hits,
+#. then demand and argument reads before prefetches,
+#. then the oldest.
+
+With ``age_cap`` at 0 every candidate is aged as it enters, so the pick is
+plain oldest first. A read presented on ``rdreq_*`` stays there until it is
+accepted, even if a better candidate arrives. ``bank_state`` only orders reads,
+and any value is legal.
 
 Masked writes
 ~~~~~~~~~~~~~
@@ -477,14 +513,21 @@ device byte address ``a`` with ``s = a[5:3]``:
 
 Every DONE walk makes exactly one write, and no other walk writes.
 
+Every walk's leaf record, with or without a write, passes the write arbiter.
+Records reach it through one register per column, which alternates between
+its two slices as for reads, and the arbiter takes one record per cycle, round
+robin over the four columns. A record without a write goes on toward
+completion.
+
 Back-invalidates
 ~~~~~~~~~~~~~~~~
 
 After ``wr_*`` has accepted a walk's write, the block sends one back-invalidate
 of the written line on ``bi_req_*``. ``bi_req_addr`` is the line address and
 ``bi_req_tag`` the invalidate tracker entry (0 to 31), so up to 32 are in
-flight. The walk's completion record waits for the response with that tag on
-``bi_rsp_*``.
+flight. When several entries have their writes accepted and wait to send, the
+lowest entry goes first. The walk's completion record waits for the response
+with that tag on ``bi_rsp_*``.
 
 Completion records
 ~~~~~~~~~~~~~~~~~~
@@ -492,7 +535,9 @@ Completion records
 Every walk returns exactly one record on ``cpl_data``. A DONE walk's record
 leaves only after ``wr_*`` has accepted its write and ``bi_rsp_*`` has answered
 its back-invalidate. Records of other statuses leave without either. Records
-leave in any order, within a batch and across batches.
+leave in any order, within a batch and across batches. When DONE records
+released by their responses and records without a write are both waiting, the
+completion stage takes them in turn, one of each.
 
 .. list-table::
    :header-rows: 1
@@ -560,7 +605,8 @@ has a side effect.
      - RW
      - 0x00004001
      - [0] ``enable``, commands are accepted only when 1. [1] ``prefetch``,
-       prefetches are issued only when 1. [15:8] ``age_cap`` in ``clk`` cycles
+       prefetches are issued only when 1. [15:8] ``age_cap`` in ``clk``
+       cycles. Other bits read 0
    * - 0x0002
      - ``BASE_LO``
      - RW
@@ -585,13 +631,13 @@ has a side effect.
      - ``SLOT_OFFSET``
      - RW
      - 0x00000028
-     - slot offset in bytes, [11:3] used
+     - slot offset in bytes, [11:3] used, [2:0] read 0
    * - 0x0008
      - ``STATUS``
      - RO
-     - 0
-     - [0] ``busy``, a batch is in flight. [1] ``config_pending``, a crossing
-       to the clk domain is in progress. [2] ``draining`` after ``rst_n``
+     - 0x00000002
+     - [0] ``busy``, work in flight. [1] ``config_pending``, a change not
+       yet in the clk domain. [2] ``draining`` after ``rst_n``
    * - 0x0009
      - ``WALKS``
      - RO
@@ -603,39 +649,57 @@ has a side effect.
      - 0
      - completion records with a status other than DONE, wraps at 2\ :sup:`32`
 
-``STATUS.busy`` is 1 from the acceptance of a command until the last record of
-every accepted batch has left.
+``STATUS.busy`` is 1 while a command waits in the queue, an argument fetch is
+active, walks hold a reservation or records still wait to leave on ``cpl_*``.
+It is therefore 1 from the acceptance of a command until the last record of
+every accepted batch has left. ``WALKS`` and ``ERRORS`` count in the clk
+domain one cycle after the record leaves on ``cpl_*``, and ``rst_n`` clears
+them.
 
 Configuration crossing
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The clk domain works from its own copy of ``CONTROL``, ``BASE``, ``WINDOW`` and
-``SLOT_OFFSET``. Every write to a configuration register, and the end of either
-reset, starts a transfer of the whole set through a synchronized toggle handshake, and the clk
-domain loads the set in one cycle. ``STATUS.config_pending`` is 1 until the
-transfer of the latest values is complete.
+``SLOT_OFFSET``. The register file sends the whole set continuously through a
+synchronized toggle handshake. Each handshake captures the registers' current
+values as it starts, and the clk domain loads the set in one cycle as it
+completes. While ``rst_n`` is asserted the copy holds the registers' reset
+values, and the first handshake that completes after the reset loads the
+registers' present values. ``cmd_ready`` stays 0 until then.
+
+``STATUS.config_pending`` is 1 from a write to a configuration register, or
+from ``reg_rst_n``, until a handshake that started after it has completed. When
+it reads 0, the clk domain holds the values that you read from the registers,
+except during ``rst_n`` and until the first handshake after it, while
+``cmd_ready`` is 0.
 
 Status crossing
 ~~~~~~~~~~~~~~~
 
-``STATUS``, ``WALKS`` and ``ERRORS`` are snapshots of the clk domain, refreshed
-continuously through the same kind of handshake. A snapshot shows the clk
-domain as it was at most 10 ``reg_clk`` cycles before the read. The counters
-count in the clk domain. While the clk domain is in reset the snapshot is not
-refreshed.
+``STATUS.busy``, ``STATUS.draining``, ``WALKS`` and ``ERRORS`` are snapshots
+of the clk domain, refreshed continuously through the same kind of handshake.
+A snapshot shows the clk domain as it was at most 10 ``reg_clk`` cycles before
+the read. The handshake keeps running through a reset of either domain alone,
+so during ``rst_n`` the snapshot shows the clk domain's reset state
+(``draining`` at 1 and both counters at 0).
 
 
 Flush
 -----
 
 A command with the flush bit clears every slice's line cache and predictor
-before the batch's walks start. The block waits until no walk of an earlier
-batch is left in any slice, then clears, then deals the batch's walks. Records
-and back-invalidates of earlier batches still in flight are not affected.
+before the batch's walks start. Once the batch has started (see `Commands`_),
+the block waits until the write arbiter has taken the leaf record of every
+walk of the earlier batches, so no such walk is left in any slice. It then
+clears all eight slices in one cycle and only after that starts the batch's
+argument fetch. Records and back-invalidates of earlier batches still in
+flight are not affected.
 
 A line read that is outstanding at the flush is not installed when its data
 returns, and no walk joins it. A walk of the flush batch that needs that line
-sends a read of its own, so no walk uses data read before the flush.
+sends a read of its own under a new entry, so no walk uses data read before
+the flush. Until the earlier read has been answered, the slice then has two
+reads of that line out.
 
 
 Resets
@@ -643,21 +707,30 @@ Resets
 
 ``rst_n`` resets the ``clk`` domain, and ``reg_rst_n`` the ``reg_clk``
 domain. Each is synchronized in its own domain by two flops, on assertion as
-well as release, and all logic resets synchronously. A reset therefore reaches the
-top's ports within three cycles of its pin falling, and releases them within
-three cycles of its pin rising. Hold each reset low for at least four cycles of its clock, with
-the clock running.
+well as release, and all logic resets synchronously. A reset therefore reaches
+the top's ports within three cycles of its pin falling, and releases them
+within three cycles of its pin rising. Hold each reset low for at least four
+cycles of its clock, with the clock running.
 
 No port accepts a transfer while the logic behind it is in reset.
 ``cmd_ready`` is 0 and ``wr_valid``, ``rdreq_valid``, ``bi_req_valid`` and
-``cpl_valid`` are 0 while the clk domain is in reset. ``reg_ack`` is 0 while
-the reg_clk domain is in reset. ``rddata_*`` and ``bi_rsp_*`` that arrive
-during reset are dropped.
+``cpl_valid`` are 0 while the clk domain is in reset. A request that is held on
+one of these ports when ``rst_n`` is asserted is withdrawn, even though it was
+not accepted. ``reg_ack`` is 0 while the reg_clk domain is in reset.
+``rddata_*`` and ``bi_rsp_*`` that arrive during reset are dropped.
 
-The read-tag and invalidate-tag scoreboards record every tag that is
-outstanding. A tag's bit is set only in the cycle in which its request is
-accepted on the port, and cleared by its response. The scoreboards keep running
-through ``rst_n`` alone, and only both resets together clear them.
+The read-tag scoreboard (128 slice tags and 16 argument tags) and the
+invalidate-tag scoreboard (32 tags) record every tag that is outstanding. A
+tag's bit is set only in the cycle in which its request is accepted on the
+port, and cleared by its response. The scoreboards keep running through
+``rst_n`` alone, and only both resets together clear them.
+
+After ``rst_n`` the block drains. It drops every response on ``rddata_*`` and
+``bi_rsp_*``, each of which clears its bit, until both scoreboards are empty.
+``STATUS.draining`` is 1 from the reset until then. The configuration and
+status handshakes keep running through a reset of either domain alone. Their
+toggles and synchronizers restart only when both resets are asserted
+together.
 
 .. list-table::
    :header-rows: 1
@@ -676,24 +749,29 @@ through ``rst_n`` alone, and only both resets together clear them.
        and clear their bits
      - not affected
    * - ``cmd_ready``
-     - 0 until the configuration has been reloaded and every scoreboard bit is
-       clear. ``STATUS.draining`` is 1 meanwhile
+     - 0 until the first configuration handshake after the reset has completed
+       and both scoreboards are empty
      - not affected
+   * - clk domain's copy of the configuration
+     - reset values, until the first handshake after the reset loads the
+       registers' values
+     - takes the reset values with the next completed handshake
    * - line caches, predictors, walker contexts
      - cleared
      - not affected
    * - registers
      - keep their values, and the port keeps working
-     - return to their reset values, which then cross to the clk domain like a
-       write
+     - return to their reset values. ``STATUS.config_pending`` is 1 until they
+       have crossed to the clk domain
    * - ``WALKS``, ``ERRORS``
      - return to 0
      - read 0 until the first snapshot, then the clk domain's counts
 
 With the reset values the window is empty, so every later conversion of a batch
 in flight ends with WINDOW. When both resets are asserted together, as the clk
-domain sees them, the scoreboards are cleared as well, and ``cmd_ready`` rises
-once the configuration has been loaded.
+domain sees them, the scoreboards are cleared and the handshakes restart as
+well, and ``cmd_ready`` rises once the first configuration handshake has
+completed.
 
 
 Slice boundary
@@ -741,13 +819,110 @@ and every top-to-slice path starts and ends at a top register.
 both sides register the handshake. Every cycle with valid at 1 is a transfer,
 and the receiver always takes it. The sender may drive valid at 1 only in a
 cycle that follows one in which its registered copy of ready was 1. The
-receiver lowers ready while it still has room for ``SKID`` = 4 more records,
-counting the records already on their way.
+receiver drives ready from a register. Ready is 1 in a cycle exactly when more
+than ``SKID`` = 4 entries of the receiving queue were free at the end of the
+cycle before.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20
+
+   * - stream
+     - receiver
+     - queue entries
+   * - ``walk_*``
+     - slice
+     - 8
+   * - ``rdreq_*``
+     - top, one queue per slice
+     - 5
+   * - ``leaf_*``
+     - top, one queue per slice
+     - 5
 
 Every ``fill_valid`` cycle writes one line into the slice, which always takes
-it. The top pulses ``cfg_flush`` only when the slice has no walk in flight.
-The other ``cfg_*`` signals are quasi-static and change only while the block
-is idle, under the rules of use below.
+it. ``fill_tag`` names the outstanding-line entry of the read, so
+``fill_tag[3]`` is always 0, and an assertion in the slice checks it. The top
+pulses ``cfg_flush`` for one cycle to all eight slices at once, only after the
+write arbiter has taken every earlier walk's leaf record, so no slice has a
+walk in flight. The other ``cfg_*`` signals are quasi-static and change only
+while the block is idle, under the rules of use below. The slice's window
+check follows ``cfg_base`` and ``cfg_window`` 2 cycles after they change.
+
+Walks and records
+~~~~~~~~~~~~~~~~~
+
+A slice holds ``WALKERS`` = 6 walker contexts. A walk taken on ``walk_*``
+waits in the walk queue and then goes to the lowest-numbered idle context.
+When a walk ends, its context waits to send the walk's record, and the
+contexts that wait send their records on ``leaf_*`` in round-robin order. Every
+walk sends exactly one record on ``leaf_*``. For a DONE walk ``leaf_data``
+holds the tombstone, and for any other status the record only carries the
+status, the level and the last slot read.
+
+Line cache
+~~~~~~~~~~
+
+The line cache holds 64 lines in 4 ways of 16 sets. For a line address
+``line``:
+
+::
+
+    set = line[3:0] ^ line[7:4] ^ line[11:8]
+    tag = line[33:4]
+
+A fill is installed unless its line is already cached or its entry was
+outstanding at a flush. A level step takes an issue cycle and four stages
+(1 tag lookup, 2 bank read, 3 slot select and tombstone merge, 4 decode and
+write-back). A way is held while a step in stages 2 to 4 uses it, or while the
+slice's write buffer holds a tombstone merge for it that has not yet reached
+the cache. The victim is chosen among
+the set's ways in this order, and a rotating pointer chooses among the
+candidates:
+
+#. an empty way that is not held,
+#. a way that is not held,
+#. any way but the one that the previous fill is installing.
+
+A fill that replaces the way of a pending merge discards the merge from the
+cache, and the walk's write on ``wr_*`` still goes out.
+
+Line reads from a slice
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A miss takes a free outstanding-line entry (0 to 7) and sends a demand read
+with that entry as ``rdreq_tag``. A miss that finds no free entry waits and
+tries again. Later steps that need the same line join the entry, except after
+a flush (see `Flush`_). The entries whose read has not yet been sent wait in
+the slice. Demand reads go first, lowest entry first, and then prefetches,
+lowest entry first. ``rdreq_prefetch`` is 1 for a prefetch. A demand step that
+joins a prefetch whose read has not yet been sent turns it into a demand read,
+which is sent with ``rdreq_prefetch`` at 0.
+
+Predictor
+~~~~~~~~~
+
+With ``cfg_prefetch_en`` at 1, a step that is not at the leaf level reads the
+predictor when it is issued, at this index:
+
+::
+
+    index = L[7:0] ^ L[15:8] ^ L[23:16] ^ L[31:24] ^ {L[33:32], 6'b0} ^ {level, 5'b0}
+
+``L`` is the line address of the node that the step reads (bits [39:6] of its
+device byte address), and ``level`` is that node's level. A valid entry
+predicts the child line ``{L[33:32], entry[31:0]}``. When the step has decoded
+its child pointer, and ``cfg_prefetch_en`` is still 1, the entry is written
+only if the prediction was wrong or missing. It then takes bits [31:0] of the
+child's line address and becomes valid, or it becomes invalid when the child's
+bits [33:32] differ from the node's (outside the 256 GB reach). Reset and
+``cfg_flush`` make every entry invalid.
+
+A prediction waits in a one-entry candidate register, and a newer prediction
+replaces it. It is sent as a prefetch only when at least 2 outstanding-line
+entries are free. It is dropped if its line lies outside the window, is cached
+or outstanding, or is the line for which a demand miss allocates an entry in
+the same cycle.
 
 
 Where requests meet
@@ -771,12 +946,18 @@ Where requests meet
        and each releases only its own walk's record
    * - a fill and a step meet on one bank cycle, or the fill replaces the way
        a step is using
-     - the fill goes first, and the step repeats and gets the same result
-       later. A leaf step that has merged its tombstone does not repeat. If the
-       fill replaces its way, only its write into the cache is dropped, and its
-       memory write still goes out
+     - the fill goes first, and the step either has already read its data or
+       repeats and gets the same result later. A leaf step that has merged its
+       tombstone does not repeat. If the fill replaces its way, only its write
+       into the cache is dropped, and its memory write still goes out
+   * - two fills into one set in consecutive cycles
+     - the second fill never takes the way that the first is installing
    * - a step needs a line that is outstanding in its slice
      - the step waits for that line's fill, and no second read is sent
+   * - a step needs a line whose prefetch read has not yet left the slice
+     - the step joins it, and the read leaves as a demand read
+   * - a step misses while all 8 outstanding-line entries are in use
+     - the step waits until an entry is free, then sends its read
    * - a step needs a line in the cycle in which that line's fill arrives
      - the step takes the filled line as a hit
    * - a fill for a line that is already cached
@@ -793,11 +974,22 @@ Where requests meet
        unaffected, and memory keeps the tombstone
    * - a prefetch predicts a cached or outstanding line
      - no prefetch is issued
+   * - a prefetch predicts the line that a demand miss allocates in the same
+       cycle
+     - no prefetch is issued, and the demand read is sent once
    * - a prefetch predicts a line outside the window
      - the prefetch is dropped
    * - a flush while lines are outstanding
-     - their data is not installed when it returns, and the flush batch reads
-       those lines again
+     - their data is not installed when it returns, no walk joins them, and the
+       flush batch reads those lines again under new entries
+   * - a response whose tag is not outstanding, or any response while the
+       block drains after ``rst_n``
+     - dropped
+   * - argument lines return out of order
+     - each line is dealt when it arrives, and its walks keep the numbers given
+       by its tag
+   * - a command repeats the batch id of a batch in flight
+     - it waits until that batch's last record has left, then starts
    * - a command while the block drains after ``rst_n``, or while
        ``CONTROL.enable`` is 0
      - ``cmd_ready`` stays 0 and the command waits on ``cmd_*``
@@ -809,10 +1001,18 @@ Where requests meet
      - served normally
    * - a configuration write while ``STATUS.busy`` is 1
      - outside the rules of use. Each walk step uses the old or the new value of
-       each field, in an order left free
-   * - leaf writes from several slices in one cycle
-     - the write arbiter sends them on ``wr_*`` one per cycle, in round-robin
-       order
+       each field, in an order left free. The window check follows a change 2
+       cycles later than the subtract, so one step can mix the two
+   * - leaf records from several slices in one cycle
+     - the write arbiter takes one per cycle, round robin over the four
+       columns, and each column alternates between its two slices
+   * - several back-invalidates ready to send
+     - the lowest tracker entry goes first
+   * - a released DONE record and a record without a write wait together
+     - the completion stage takes them in turn
+   * - reads from several sources wait for the bank scheduler
+     - one enters per cycle, round robin over the four columns and the
+       argument fetch
 
 
 Rules of use

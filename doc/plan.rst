@@ -15,29 +15,89 @@ Levels
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 12 18 18 24
+   :widths: 10 12 18 16 16 24
 
    * - level
      - module
      - instances
-     - cells (estimate)
+     - cells, planned
+     - cells, first synthesis
      - SRAMs
    * - top
      - ``ptw``
      - 1
      - 17,000 of its own
+     - about 40,700 of its own
      - none
    * - slice
      - ``ptw_slice``
      - ``u_slice0`` to ``u_slice7``
      - 22,000 each
+     - 22,628 each
      - two ``fakeram7_64x256``, one ``fakeram7_256x32``
 
 The slice is a hardened partition, routed on M1 to M6 and placed eight times.
-The top routes signals on M1 to M7, and M8 and M9 carry its power. That makes
-about 193,000 placed cells and 24 SRAMs. The slice parameter ``WALKERS``
-(walker contexts, 8 planned, 6 to 12 accepted) is set once after the first
-synthesis, to the value whose slice cell count lies nearest 22,000.
+The top routes signals on M1 to M7, and M8 and M9 carry its power. The figures
+are from the first synthesis at the slow corner. They make about 221,700
+placed cells and 24 SRAMs, against the 193,000 planned, and 63,300 unique
+cells against 39,000.
+
+The slice parameter ``WALKERS`` (walker contexts, 8 planned, 6 to 12 accepted)
+is set to the value whose slice cell count lies nearest 22,000.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20
+
+   * - ``WALKERS``
+     - slice cells
+   * - 6
+     - 22,628
+   * - 7
+     - 23,611
+   * - 8
+     - 24,189
+
+``WALKERS`` is therefore 6. The slice then has a cell area of
+7,257 um\ :sup:`2` with the three SRAMs included, 7,790 flops and 108 clock
+gates.
+
+The top's own logic has about 40,700 cells, 17,317 flops and 137 clock gates.
+It is about 2.4 times its planned size, because the estimate of 17,000 left
+out storage that the interface rules require. Most of it is in the table below.
+Nothing was added or cut to reach a size.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 14 26
+
+   * - storage
+     - flops
+     - required by
+   * - receive queues for the leaf and read-request records, 5 entries per
+       slice for each stream
+     - about 6,400
+     - the advance-notice rule, under which ready is 1 only while more than
+       ``SKID`` = 4 entries are free
+   * - argument buffer
+     - 2,760
+     - a place for each of the 8 argument reads that can be out, because
+       ``rddata_*`` has no ready
+   * - walk registers, one per slice
+     - 1,448
+     - the registered slice boundary
+   * - invalidate tracker
+     - about 1,750
+     - 32 back-invalidates in flight, each with its walk's record
+   * - registered ``bank_state``
+     - 544
+     - the one-cycle bank pick from registered inputs
+   * - ``rddata_*`` and ``wr_*`` port registers
+     - about 1,150
+     - registered ports
+   * - total
+     - about 14,050
+     - of 17,317
 
 
 Top units
@@ -56,37 +116,57 @@ Its units stand from west to east in the order of the data flow.
      - the ``reg_clk`` domain: registers, the configuration and status
        crossings and both reset synchronizers
    * - read return
-     - registers ``rddata_*`` and sends each line by its tag to the argument
-       parser or onto the fill bus
+     - registers ``rddata_*`` and checks each tag against the read scoreboard
+       (128 slice tags and 16 argument tags). One fill register holds the line
+       for both the fill bus and the argument parser
    * - argument parser and dealer
-     - splits each argument line into two walks and sends each walk to the
-       slice given by the XOR fold of its root. It keeps up with one argument
-       line per cycle
+     - keeps the argument lines in the argument buffer and deals them in the
+       order in which they arrive, two walks a line, each to the slice given by
+       the XOR fold of its root. It keeps up with one argument line per cycle
    * - write arbiter
-     - takes the leaf records of the eight slices in round-robin order and
-       builds the masked write on ``wr_*``
+     - takes one leaf record per cycle, round robin over the four columns, and
+       builds the masked write on ``wr_*``. Column *c* holds slices *c* and
+       *c* + 4, and its register alternates between them
    * - bank scheduler
-     - holds the read candidates with bank and row decoded on entry, and picks
+     - holds 8 read candidates with bank and row decoded on entry, and picks
        one per cycle against the registered ``bank_state`` into the registered
-       ``rdreq_*``
+       ``rdreq_*``. One request enters per cycle, round robin over the four
+       columns and the argument fetch
    * - invalidate tracker
      - 32 entries. Issues each back-invalidate once ``wr_*`` has accepted the
-       write, and releases the walk's record on the response
+       write, lowest entry first, and releases the walk's record on the
+       response
    * - command and completion
-     - ``cmd_*`` intake, argument-line fetch and ``cpl_*`` records
+     - ``cmd_*`` intake into a short command queue, 8 batch slots, the walk
+       reservation, the argument-line fetch and the ``cpl_*`` records
+
+Each slice's leaf and read-request records arrive in receive queues of 5
+entries in the spine, one queue per slice and stream, and each column register
+merges the queues of its two slices.
 
 The bank pick takes one cycle from registered candidates to the registered
 request. Its per-candidate bank-state select, row compare, priority and request
 multiplexer form the top's deepest path, so the decode and the age count are
 done when a candidate enters the queue.
 
+A batch starts when its walks fit in the reservation (the walks reserved plus
+its own at most 32) and a batch slot is free. A walk's reservation ends when
+its record enters the completion stage. Only one batch fetches its argument
+lines at a time, with at most 8 argument reads out that have not been dealt,
+and the next batch's fetch starts once every line of the current one has been
+dealt. A flush waits until the write arbiter has taken the leaf record of
+every earlier walk. Then one ``cfg_flush`` cycle goes to all eight slices, and
+the fetch starts after it.
+
 
 Slice pipeline
 --------------
 
-A slice holds ``WALKERS`` walker contexts. Each context holds its walk's node
-address, remaining index digits, level, tombstone and id, and one context
-issues a level step per cycle.
+A slice holds ``WALKERS`` = 6 walker contexts. Each context holds its walk's
+node address, remaining index digits, level, tombstone and id. New walks wait
+in a walk request queue of 8 entries (2 x ``SKID``) and go to the lowest idle
+context. One context issues a level step per cycle, and a step passes through
+an issue cycle and four stages.
 
 .. list-table::
    :header-rows: 1
@@ -94,45 +174,119 @@ issues a level step per cycle.
 
    * - stage
      - work
+   * - issue
+     - slot address from node, slot offset and digit, and the set index
    * - 1
-     - slot address from node, slot offset and digit. Tag compare against the
-       set's four ways (tags in flops), outstanding-line match, and compare
-       against the line in the fill register
+     - tag compare against the set's four ways (tags in flops),
+       outstanding-line match, and compare against the line in the fill
+       register
    * - 2
      - read of one 64x256 half-line bank, chosen by address bit 5
    * - 3
-     - 64-bit slot select from the 256-bit half line
+     - 64-bit slot select from the 256-bit half line, and the tombstone merge
+       of a leaf step
    * - 4
      - slot decode, 64-bit subtract of the linear-map base, window check, and
-       the next node address back to the context
+       the next node address back to the context. A leaf step writes its half
+       line back
 
-A step on a resident line therefore returns the next node address within 4
-cycles, subtract included. A miss takes one of ``OUTSTANDING`` = 8
-outstanding-line entries and sends a demand read, and later walks that need the
-same line join that entry. A fill writes both half-line banks of its victim way
-in one cycle and wakes the joined contexts. A line that matches the fill
-register in stage 1 is taken as a hit one cycle later, so a walk never joins an
-entry on the edge that frees it.
+A step on a resident line returns the next node address at the end of stage 4,
+four cycles after its issue cycle, subtract included. The level loop of issue
+and four stages is therefore 5 cycles, and the slice needs 5 busy contexts to
+issue in every cycle. The window check compares the 65-bit pointer
+against two limits that are computed ahead from ``cfg_base`` and
+``cfg_window``. Its result equals that of the 64-bit subtract, the borrow and
+the window rule, and the limits follow ``cfg_*`` 2 cycles later, which the
+quasi-static configuration allows.
 
-Each half-line bank is a single-port SRAM without a write mask. Because
-``rddata_*`` has no ready, a fill always takes both banks and never waits. A
-step whose bank cycle meets a fill, or whose way is the fill's victim, goes back
-to stage 1. The victim is a way that no step in stages 1 to 4 holds, where
-there is one.
+The line cache holds 64 lines in 4 ways of 16 sets. The set index is
+``line[3:0] ^ line[7:4] ^ line[11:8]`` and the tag is ``line[33:4]``.
 
-At the leaf the slice merges the tombstone into the half line read in stage 2.
-From that merge on, the leaf step never repeats. The merged half line waits in a
-write buffer, with room for every leaf step in flight, until the bank is free,
-and later steps on that half line read it from the buffer. The slice then sends
-one leaf record (slot address, tombstone, walk id, status) to the top. A walk
-that ends without a write sends only its status.
+Misses
+~~~~~~
 
-The predictor (``fakeram7_256x32``) is indexed by a hash of the node's line
-address and level and names the child line that the last walk through that slot
-used. An entry holds the low 32 bits of the child's line address, and the upper
-two bits come from the parent's own line address, so a prediction reaches 2\
-:sup:`32` lines (256 GB) around the parent. The 256 valid bits are flops beside
-the SRAM, cleared by reset and by a flush.
+A miss takes one of ``OUTSTANDING`` = 8 outstanding-line entries, and later
+steps that need the same line join that entry. A miss that finds no free entry
+replays, which means that its context issues the step again. The entries whose
+read has not yet been sent form the slice's request queue. Demand reads leave
+before prefetches, and the lowest entry first. A demand step that joins a
+prefetch that has not been sent turns it into a demand read.
+
+A flush marks every outstanding entry. A marked entry is never joined and its
+line is never installed. A step that needs that line allocates a new entry.
+
+Fills and victims
+~~~~~~~~~~~~~~~~~
+
+A fill takes two cycles. In the first it looks up its line in the tags, checks
+for a copy already present and chooses the victim. In the second it writes
+both half-line banks, installs the tag, releases its entry and wakes the
+joined contexts. A fill that is dropped, because its line is already present
+or its entry was marked by a flush, does not take the banks. Because
+``rddata_*`` has no ready, an installing fill always takes both banks and
+never waits. ``fill_tag[3]`` is always 0, and an assertion in the slice
+checks it.
+
+A way is held while a step in stages 2 to 4 uses it or the write buffer holds a
+half line of it. The victim is an empty way that is not held, or else a way
+that is not held, or else any way but the one that the previous fill is
+installing. A rotating pointer chooses among these candidates.
+
+A step replays in three cases:
+
+* It is in stage 2 while an installing fill writes the banks.
+* It is in stage 1 and hits the victim way.
+* It is in stage 1 and its line is in the fill register, but that fill is not
+  installed.
+
+Any other step in stage 1 whose line is in the fill register is taken as a hit
+one cycle later, so a walk never joins an entry on the edge that frees it.
+Steps in stages 3 and 4 on the victim way do not replay, because they read
+their data before the write.
+
+Leaf write-back
+~~~~~~~~~~~~~~~
+
+At the leaf the slice merges the tombstone into the half line read in stage 2,
+and from that merge on the leaf step never repeats. Issue pauses for one cycle
+two cycles after every leaf issue, so the leaf's write-back in stage 4 has a
+bank cycle of its own. When a fill takes the banks in that cycle, the half line
+waits in a write buffer of two entries until a bank cycle is free. The buffer
+holds at most one entry for each half line, and a newer merge overwrites the
+older. A step that reads the same half line takes it from stage 4 first and
+from the buffer otherwise. Leaf issue is throttled so that the buffer entries
+and the leaf steps in flight are never more than 2. If a fill replaces the way
+of a pending write-back, the write-back is discarded from the cache, and the
+walk's memory write still goes out.
+
+A finished context waits in the leaf queue, and the finished contexts send
+their records round robin. A record carries the slot address, tombstone, walk
+id, level and status. A walk that ends without a write sends only its status.
+
+Predictor
+~~~~~~~~~
+
+The predictor (``fakeram7_256x32``) names the child line that the last walk
+through a node used. A non-leaf step reads it in its issue cycle while
+prefetch is enabled, at the index
+
+::
+
+    L[7:0] ^ L[15:8] ^ L[23:16] ^ L[31:24] ^ {L[33:32], 6'b0} ^ {level, 5'b0}
+
+where ``L`` is the node's line address (bits [39:6] of its device byte
+address) and ``level`` is the node's level. An entry holds the low 32 bits of
+the child's line address, and the upper two bits come from the node's own line
+address, so a prediction reaches 2\ :sup:`32` lines (256 GB) around the
+parent. The 256 valid bits are flops beside the SRAM, cleared by reset and by
+a flush. The entry is trained only when a prediction was wrong or missing, and
+only while prefetch is enabled. A child outside the parent's reach clears the
+valid bit.
+
+A prediction waits in a one-entry candidate register, and a newer prediction
+replaces it. It becomes a prefetch only when at least 2 entries are free. It is
+dropped if it lies outside the window, if its line is cached or outstanding,
+or if a demand miss allocates the same line in the same cycle.
 
 
 Throughput
@@ -144,7 +298,7 @@ A warm batch of 32 four-level walks, four to each slice, must complete within
 accepts the last leaf write, with back-invalidates left out. The testbench's
 workload run reports it as ``FIGURE warm_batch_cycles N``.
 
-The last walk of the batch takes about 23 cycles from its argument line to its
+The last walk of the batch takes about 27 cycles from its argument line to its
 write, with every line resident and ``wr_ready`` at 1.
 
 .. list-table::
@@ -159,8 +313,8 @@ write, with every line resident and ``wr_ready`` at 1.
      - 1
    * - context load
      - 1
-   * - four level steps of 4 cycles
-     - 16
+   * - four level steps of 5 cycles
+     - 20
    * - leaf record into the slice's leaf register
      - 1
    * - slice leaf register to the column register in the spine
@@ -168,23 +322,46 @@ write, with every line resident and ``wr_ready`` at 1.
    * - write arbiter to the ``wr_*`` register
      - 1
    * - total
-     - 23
+     - 27
 
 The write port is the other bound. With the 16 argument lines back to back, the
-first walks' writes are ready about 8 cycles after the last line, and 32 writes
-leave one per cycle, so the last leaves near cycle 39. When the four walks of
-one slice arrive within two cycles, their contexts share the slice's one step
-per cycle and the last of them can slip by up to 3 cycles. The estimate is
-therefore about 42 cycles against 48. It rests on the pipeline as planned and is
-replaced by the figure from the workload run.
+first walks' writes are ready about 12 cycles after the last line, and 32
+writes leave one per cycle, so the last leaves near cycle 43. When the four
+walks of one slice arrive within two cycles, their contexts share the slice's
+one issue slot per cycle, less one slot per walk for the leaf pause, and the
+last of them can slip by up to 3 cycles. The estimate is therefore about 46
+cycles against 48, with little margin. In practice the argument fetch of a
+32-walk batch takes two read round trips, so the first eight lines arrive well
+before the last and fewer writes are left at the last line. The estimate rests
+on the pipeline described above and is replaced by the figure from the
+workload run.
+
+
+Known limitations
+-----------------
+
+These follow from the design as it stands and are accepted.
+
+* The dealer waits on its head line. When the slice of one of that line's walks
+  is full, the walks of the following lines wait too, whichever slices they
+  go to.
+* A slice's receive queues at the top have 5 entries, and ready returns only
+  when all 5 are free. One slice alone therefore sends about 3 leaf records
+  every 6 cycles. The slices together still reach one write per cycle.
+* At most 8 argument reads are out at once, so the argument fetch of a 32-walk
+  batch takes two read round trips.
+* The drain after ``rst_n`` waits for every outstanding response. A channel
+  controller or host that never answers holds it, and ``cmd_ready`` with it,
+  until both resets are asserted together.
+* Each walk loses one issue slot to the pause before its leaf write-back.
 
 
 Floorplan
 ---------
 
-The outline is a rectangle of 680 x 260 um (2.6:1). Two rows of four slices
-face the spine. The north row is mirrored (MX), so every slice has its pins on
-the edge toward the spine.
+The die is 675.97 x 276.75 um (2.4:1). Two rows of four slices face the
+spine. The north row is mirrored (MX), so every slice has its pins on the edge
+toward the spine.
 
 ::
 
@@ -201,26 +378,35 @@ the edge toward the spine.
 Slice outline
 ~~~~~~~~~~~~~
 
-The slice area is its cell area plus its SRAM area at 53% utilization:
+The slice is 160.38 x 96.12 um. Its width, 2,970 sites, lets four slices,
+three channels of 10 um and the core margins fit within 680 um. Its height
+holds the standard cells and the SRAMs at 53% utilization:
 
 ::
 
-    area = (cells + 2 x 33.25 x 46.8 + 8.36 x 42.0) / 0.53
-         = (4,000 + 3,463) / 0.53 = 14,080 um2
+    height = (cells + 2 x 33.25 x 46.8 + 8.36 x 42.0) / 0.53 / 160.38
 
-The cell area of about 4,000 um\ :sup:`2` is a first estimate, and the first
-synthesis replaces it. The slice is 160 x 88 um. Its long edge faces the spine
-to give room to its pins, and its height takes the 46.8 um SRAM strip on the
-far edge with 41 um left for the logic toward the spine. The two half-line
-banks sit in the far corners, bank 0 mirrored so that both pin edges face the
-slice's centre, with the predictor between them on the far edge. The fill
-registers and the leaf and request queues run along the spine edge, and the
-contexts, tags and outstanding-line entries fill the middle.
+The flow takes the cell area from the synthesized netlist and counts each flop
+at the size of the scan flop that replaces it. It rounds the height up to a
+whole number of row pairs. The outline of 15,416 um\ :sup:`2` holds
+8,170 um\ :sup:`2` at 53%, of which the SRAMs take 3,463 um\ :sup:`2`, so the
+standard cells come to about 4,700 um\ :sup:`2` after scan replacement. The
+7,257 um\ :sup:`2` of the synthesis report includes the SRAMs at their library
+area.
 
-The slice has about 1,000 pins: 517 on ``fill_*``, 182 on ``walk_*``, 122 on
-``leaf_*``, 109 on ``cfg_*``, 41 on ``rdreq_*``, the clock, the reset and the
-scan ports. Along its 160 um spine edge that is 6.2 pins per um, or one pin for
-every 3.3 M5 tracks.
+The long edge faces the spine to give room to the pins. The height takes the
+46.8 um SRAM strip on the far edge with 49.3 um left for the logic toward the
+spine. The two half-line banks sit in the far corners, bank 0 mirrored so that
+both pin edges face the slice's centre, with the predictor between them on the
+far edge. The fill registers and the leaf and request queues run along the
+spine edge, and the contexts, tags and outstanding-line entries fill the
+middle.
+
+The slice has 1,005 pins: 517 on ``fill_*``, 182 on ``walk_*``, 122 on
+``leaf_*``, 109 on ``cfg_*``, 41 on ``rdreq_*``, 30 on ``scan_in`` and
+``scan_out``, and the clock, the reset, ``scan_en`` and ``test_mode``. Along
+the 160.38 um spine edge that is 6.3 pins per um, against about 14 pin
+positions per um at the 72 nm pin pitch.
 
 Spine height
 ~~~~~~~~~~~~
@@ -237,15 +423,22 @@ LEF (M4 48 nm, M6 64 nm):
     1 / 0.048 + 1 / 0.064 = 20.8 + 15.6 = 36.4 tracks per um
 
 At half of these tracks, the spine carries 18.2 wires per um of height, so the
-1,420 wires need 78 um, and the spine starts at 80 um. The global-route
-congestion map refines it.
+1,420 wires need 78 um, and the spine is 80 um. The height follows from these
+wires and not from the top's cell area, so it was kept when the top came out
+2.4 times its planned size. The global-route congestion map refines it.
 
 Die outline
 ~~~~~~~~~~~
 
-The width is four slices, three channels of 10 um (at most 12 um allowed) and
-5 um at each end: 4 x 160 + 3 x 10 + 2 x 5 = 680 um. The height is two slices,
-the spine and 2 um at each edge: 2 x 88 + 80 + 2 x 2 = 260 um.
+The slices stand on whole sites (0.054 um), so their pitch of 160.38 + 10 um is
+rounded up to 170.42 um, which leaves channels of 10.04 um (at most 12 um
+allowed). A core margin of 2.16 um surrounds the core.
+
+::
+
+    width       = 3 x 170.42 + 160.38 + 2 x 2.16 = 675.97 um
+    core height = 2 x 96.12 + 80 = 272.24 um, rounded up to 1,009 rows = 272.43 um
+    height      = 272.43 + 2 x 2.16 = 276.75 um
 
 Pins
 ~~~~
@@ -254,12 +447,12 @@ The north edge holds 1,966 pins in the channel controller's order, and every
 group sits above the unit that it serves. ``clk`` enters on the die's centre
 line, so the 1,133 pins of ``rddata_*`` and ``wr_*`` share the west half at
 0.30 um each, which is 4.7 M7 tracks per pin. The north pins reach the spine on
-M7 straight down over the north row, about 130 um from the pin to the spine's
+M7 straight down over the north row, about 140 um from the pin to the spine's
 centre line.
 
 The west edge holds the register port, ``reg_clk``, ``reg_rst_n``, ``scan_en``,
-``test_mode`` and two pins per scan chain, within the spine's height. With the
-current chain counts that is 87 + 2 x 104 = 295 pins in 80 um, one per 0.27 um.
+``test_mode`` and two pins per scan chain, within the spine's height. With 154
+chains that is 87 + 2 x 154 = 395 pins in 80 um, one per 0.20 um.
 
 
 Port budgets
@@ -304,7 +497,7 @@ distance and adds one cycle to every fill. The other slice ports have their top
 registers in the spine beside their own column.
 
 Inside the top, a north port has the cycle less its budget and the setup
-uncertainty, as listed in the integration notes, for a route of about 130 um.
+uncertainty, as listed in the integration notes, for a route of about 140 um.
 ``bank_state`` has the least.
 
 
@@ -362,7 +555,10 @@ pads the early branches on their leaf nets until the shares above hold.
 
 Clock gates (an ICG wrapper whose test enable is ``scan_en``) cover every
 context, outstanding-line entry, pipeline stage with a valid bit, the argument
-buffer, and the entries of the candidate queue and the invalidate tracker.
+buffer, the entries of the candidate queue, the invalidate tracker and the
+receive queues for the slices' records, the column registers and the ``wr_*``
+port register. The first synthesis has 108 clock gates in a slice and 137 in
+the top's own logic.
 
 
 Resets
@@ -380,8 +576,11 @@ cleared too.
 The read-tag and invalidate-tag scoreboards keep running through ``rst_n``
 alone. They are cleared only by their responses, or when the clk domain sees
 both resets together through its synchronized copy of ``reg_rst_n``. A tag's
-bit is set only in the cycle in which its request is accepted. What each reset
-does alone is specified in the interface specification.
+bit is set only in the cycle in which its request is accepted. The toggles of
+the configuration and status crossings and their synchronizers also restart
+only when both resets are asserted together, so a reset of one domain alone
+never shows the other a false handshake. What each reset does alone is
+specified in the interface specification.
 
 
 Power
@@ -430,21 +629,23 @@ Scan
 ----
 
 Every flop is on a scan chain of at most 600 flops. The chain count of each
-level is set at the first synthesis with 15% headroom:
+level is set from the first synthesis with 15% headroom:
 
 ::
 
     chains = ceil(1.15 x flops / 600)
+    slice:  ceil(1.15 x 7,790 / 600)  = 15   (SLICE_SCAN_CHAINS)
+    top:    ceil(1.15 x 17,317 / 600) = 34   (TOP_SCAN_CHAINS)
 
-Until then ``ptw_pkg`` holds placeholders, ``SLICE_SCAN_CHAINS`` = 12 and
-``TOP_SCAN_CHAINS`` = 8, which cover up to 6,260 flops in a slice and 4,173 at
-the top. These are estimates. Each slice chain and each top chain has its own
-top-level ``scan_in`` and ``scan_out`` bit, so the top has
-8 x 12 + 8 = 104 of each. The flops of the ``reg_clk`` domain form chains of
-their own, so no chain crosses between the clocks. A chain of 600 flops shifts
-in 6 us at 100 MHz. In ``shift``, ``scan_en`` and ``test_mode`` are 1 and both
-clocks run at 100 MHz. At each level, SLVT cells are at most 25% of cells, and
-hold buffers at most 10% of cell area.
+A slice chain then holds about 520 flops and a top chain about 510. Each slice
+chain and each top chain has its own top-level ``scan_in`` and ``scan_out``
+bit, so the top has 8 x 15 + 34 = 154 of each. Slice *n* uses bits
+[15\ *n* + 14 : 15\ *n*], and the top's own chains bits [153:120]. The flow
+stitches the top's own chains. The flops of the ``reg_clk`` domain form chains
+of their own, so no chain crosses between the clocks. A chain of 600 flops
+shifts in 6 us at 100 MHz. In ``shift``, ``scan_en`` and ``test_mode`` are 1
+and both clocks run at 100 MHz. At each level, SLVT cells are at most 25% of
+cells, and hold buffers at most 10% of cell area.
 
 
 Protocol models
@@ -454,9 +655,17 @@ The line cache, the outstanding-line entries, the leaf writes and the
 invalidate tracker together keep an ordering protocol with the channel
 controller and the host. Two small models check it for ownership, data, order
 and deadlock: one of the messages, and one of the slice pipeline cycle by cycle
-with its tables and the stalls and bypasses stated above. The protocol models
-document (``doc/protocol.rst``) gives their scope, what they leave out and
-what they found, and ``make model`` runs them outside CI.
+with its tables, stalls and bypasses. The protocol models document
+(``doc/protocol.rst``) gives their scope, what they leave out and what they
+found, and ``make model`` runs them outside CI.
+
+The models were written against the pipeline as first planned. The pipeline
+described above differs from them in the leaf write-back (the issue pause and
+the two-entry write buffer), in the victim choice and in the steps of stages 3
+and 4 on the victim way, which no longer replay. The models do not cover these
+parts yet. The message model also holds a slice's line read behind that slice's
+pending write of the same line. The design does not, and leaves that order
+free, as the interface specification states under Where requests meet.
 
 
 Margins for the production ECO
@@ -479,11 +688,11 @@ hold-buffer limits still hold. The test-chip revision leaves room for it.
    * - resized or swapped instances, slice
      - 4%
      -
-     - about 880 (of 22,000, estimate)
+     - about 900 (of 22,628 at the first synthesis)
    * - resized or swapped instances, top
      - 4%
      -
-     - about 680 (of 17,000, estimate)
+     - about 1,630 (of about 40,700 at the first synthesis)
    * - SLVT cells
      - 25%
      - at most 21%
