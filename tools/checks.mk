@@ -1,0 +1,185 @@
+# Project checks beyond sign-off
+
+CHECKS_BUILD = build/checks
+CHECKS_THREADS ?= 4
+CHECKS_PYTHON ?= python3 -B
+CHECK_LIMITS = scripts/own/limits.toml
+CHECKS_ENV = FLOW_ROOT=$(CURDIR) PLATFORM_DIR=$(PLATFORM_DIR)
+
+# Final layouts of both levels
+CHECK_SLICE_NETLIST ?= build/ptw_slice/final/ptw_slice.v
+CHECK_TOP_NETLIST ?= build/ptw/final/ptw.v
+CHECK_SLICE_DEF ?= build/ptw_slice/final/ptw_slice.def
+CHECK_TOP_DEF ?= build/ptw/final/ptw.def
+
+# Sign-off's netlists and extracted parasitics, read together
+SIGNOFF_SLICE_OUT ?= build/signoff/ptw_slice
+SIGNOFF_TOP_OUT ?= build/signoff/ptw
+
+# Placed layouts, for runs on estimated parasitics while the flow is being built
+PLACED_SLICE ?= build/ptw_slice/place
+PLACED_TOP ?= build/ptw/place
+
+# Simulator for RTL and for netlists
+# Netlists run with the kit's cell models and without their specify blocks.
+CHECK_SIMULATOR = poppy sim --threads $(CHECKS_THREADS) --top {top} -f {files}
+CHECK_NETLIST_SIMULATOR = poppy sim -nospecify --threads $(CHECKS_THREADS) --top {top} -f {files}
+CELL_MODELS = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
+SRAM_MODELS = rtl/lib/model/fakeram7_64x256.sv rtl/lib/model/fakeram7_256x32.sv
+CHECK_RTL = rtl/ptw_pkg.sv $(filter-out rtl/lib/model/%,$(wildcard rtl/lib/*.sv)) $(wildcard rtl/lib/model/*.sv) \
+	$(wildcard rtl/slice/*.sv) $(wildcard rtl/top/*.sv)
+
+# Timer for flat timing, two sessions side by side
+CHECK_TIMER = sta -threads 2 -no_splash -exit
+CHECK_TIMER_JOBS = 2
+
+# Estimated parasitics of a placed level: level, database, output folder, block timing views
+estimate_parasitics = $(CHECKS_ENV) LEVEL=$(1) LAYOUT=$(2) OUT_DIR=$(3) BLOCK_VIEWS="$(4)" THREADS=$(CHECKS_THREADS) \
+	laypnr -exit scripts/own/estimate_parasitics.tcl > $(3)/$(1).log 2>&1 \
+	|| { tail -n 20 $(3)/$(1).log; echo "FAIL estimate: $(1) from $(2)"; exit 1; }
+
+# Run a check that must fail: command, log, expected FAIL line
+expect_failure = $(1) > $(2) 2>&1; status=$$?; cat $(2); \
+	if [ $$status -eq 0 ]; then echo "the check passed a bad input"; exit 1; fi; \
+	grep -q "$(3)" $(2) || { echo "the check failed without the line: $(3)"; exit 1; }; \
+	echo "failed as it must: $(3)"
+
+.PHONY: own-checks own-checks-fail
+.PHONY: check-scan check-scan-slice check-scan-top check-reset-x check-flat-timing check-skew check-limits
+.PHONY: check-estimate check-estimate-slice check-flat-timing-placed check-skew-placed check-limits-placed check-scan-placed
+.PHONY: check-scan-fails check-reset-x-fails check-flat-timing-fails check-skew-fails check-limits-fails
+
+own-checks: check-scan check-reset-x check-flat-timing check-skew check-limits
+
+own-checks-fail: check-scan-fails check-reset-x-fails check-flat-timing-fails check-skew-fails check-limits-fails
+
+# Scan shift through every chain: top, netlists with blocks first, work folder
+scan_check = mkdir -p $(3) && $(CHECKS_ENV) $(CHECKS_PYTHON) scripts/own/scan_shift.py --top $(1) \
+	$(addprefix --netlist ,$(2)) --cells $(CELL_MODELS) --models $(SRAM_MODELS) --work $(3) \
+	--simulator "$(CHECK_NETLIST_SIMULATOR)"
+
+check-scan: check-scan-slice check-scan-top
+
+check-scan-slice:
+	$(call scan_check,ptw_slice,$(CHECK_SLICE_NETLIST),$(CHECKS_BUILD)/scan/ptw_slice)
+
+check-scan-top:
+	$(call scan_check,ptw,$(CHECK_SLICE_NETLIST) $(CHECK_TOP_NETLIST),$(CHECKS_BUILD)/scan/ptw)
+
+check-scan-placed:
+	$(call scan_check,ptw_slice,$(PLACED_SLICE).v,$(CHECKS_BUILD)/placed/scan/ptw_slice)
+	$(call scan_check,ptw,$(PLACED_SLICE).v $(PLACED_TOP).v,$(CHECKS_BUILD)/placed/scan/ptw)
+
+# The second chain has a flop off the scan enable, and the other case a missing link.
+check-scan-fails:
+	mkdir -p $(CHECKS_BUILD)/fails
+	$(call expect_failure,$(CHECKS_ENV) $(CHECKS_PYTHON) scripts/own/scan_shift.py --top scan_case \
+		--netlist tests/cases/own/scan_enable_cut.v --cells $(CELL_MODELS) --work $(CHECKS_BUILD)/fails/scan_enable_cut \
+		--simulator "$(CHECK_NETLIST_SIMULATOR)",$(CHECKS_BUILD)/fails/scan_enable_cut.log,^FAIL scan shift: 1 of 2 chains)
+	$(call expect_failure,$(CHECKS_ENV) $(CHECKS_PYTHON) scripts/own/scan_shift.py --top scan_case \
+		--netlist tests/cases/own/scan_broken_link.v --cells $(CELL_MODELS) --work $(CHECKS_BUILD)/fails/scan_broken_link \
+		--simulator "$(CHECK_NETLIST_SIMULATOR)",$(CHECKS_BUILD)/fails/scan_broken_link.log,^FAIL scan shift: 1 of 1 chains)
+
+# Control outputs after reset, in four states
+check-reset-x:
+	mkdir -p $(CHECKS_BUILD)/reset_x
+	$(CHECKS_PYTHON) scripts/own/reset_x.py --sources $(CHECK_RTL) --work $(CHECKS_BUILD)/reset_x \
+		--simulator "$(CHECK_SIMULATOR)"
+
+# A copy of the RTL whose valid port register has no reset
+check-reset-x-fails:
+	rm -rf $(CHECKS_BUILD)/fails/reset_x
+	mkdir -p $(CHECKS_BUILD)/fails/reset_x
+	cp -r rtl $(CHECKS_BUILD)/fails/reset_x/rtl
+	patch -s -p1 -d $(CHECKS_BUILD)/fails/reset_x < tests/cases/own/reset_x_unreset_valid.patch
+	$(call expect_failure,$(CHECKS_PYTHON) scripts/own/reset_x.py \
+		--sources $(addprefix $(CHECKS_BUILD)/fails/reset_x/,$(CHECK_RTL)) --work $(CHECKS_BUILD)/fails/reset_x/run \
+		--simulator "$(CHECK_SIMULATOR)",$(CHECKS_BUILD)/fails/reset_x.log,^FAIL reset unknowns:)
+
+# Flat timing across the hierarchy on sign-off's extraction
+check-flat-timing:
+	$(CHECKS_ENV) $(CHECKS_PYTHON) scripts/own/flat_timing.py --top ptw \
+		--netlist ptw_slice=$(SIGNOFF_SLICE_OUT)/layout/final.v --netlist ptw=$(SIGNOFF_TOP_OUT)/layout/final.v \
+		--parasitics ptw_slice=$(SIGNOFF_SLICE_OUT)/parasitics --parasitics ptw=$(SIGNOFF_TOP_OUT)/parasitics \
+		--mode func=constraints/ptw_func.sdc --mode shift=constraints/ptw_shift.sdc \
+		--work $(CHECKS_BUILD)/flat_timing --timer "$(CHECK_TIMER)" --jobs $(CHECK_TIMER_JOBS)
+
+# Estimated parasitics of the placed levels
+# The databases are read as they stand and never named as prerequisites, so that no check starts the flow.
+check-estimate-slice:
+	mkdir -p $(CHECKS_BUILD)/estimate
+	$(call estimate_parasitics,ptw_slice,$(PLACED_SLICE).odb,$(CHECKS_BUILD)/estimate,)
+
+check-estimate: check-estimate-slice
+	$(call estimate_parasitics,ptw,$(PLACED_TOP).odb,$(CHECKS_BUILD)/estimate,$(PLACED_SLICE_VIEW))
+
+PLACED_SLICE_VIEW ?= build/ptw_slice/views/ptw_slice_slow.lib
+
+PLACED_CLOCKS ?= ideal
+
+check-flat-timing-placed: check-estimate
+	$(CHECKS_ENV) $(CHECKS_PYTHON) scripts/own/flat_timing.py --top ptw \
+		--netlist ptw_slice=$(CHECKS_BUILD)/estimate/ptw_slice.v --netlist ptw=$(CHECKS_BUILD)/estimate/ptw.v \
+		--estimate ptw_slice=$(CHECKS_BUILD)/estimate/ptw_slice.spef --estimate ptw=$(CHECKS_BUILD)/estimate/ptw.spef \
+		--mode func=constraints/ptw_func.sdc --mode shift=constraints/ptw_shift.sdc --clocks $(PLACED_CLOCKS) \
+		--work $(CHECKS_BUILD)/placed/flat_timing --timer "$(CHECK_TIMER)" --jobs $(CHECK_TIMER_JOBS)
+
+# A run without parasitics, and the slice with the clock at 500 ps on its placed estimate
+check-flat-timing-fails: check-estimate-slice
+	mkdir -p $(CHECKS_BUILD)/fails
+	$(call expect_failure,$(CHECKS_ENV) $(CHECKS_PYTHON) scripts/own/flat_timing.py --top ptw \
+		--netlist ptw_slice=$(CHECKS_BUILD)/estimate/ptw_slice.v --netlist ptw=$(CHECKS_BUILD)/fails/none/ptw.v \
+		--parasitics ptw_slice=$(CHECKS_BUILD)/fails/none --parasitics ptw=$(CHECKS_BUILD)/fails/none \
+		--mode func=constraints/ptw_func.sdc --work $(CHECKS_BUILD)/fails/flat_none --timer "$(CHECK_TIMER)",\
+		$(CHECKS_BUILD)/fails/flat_none.log,^FAIL flat timing: no parasitics)
+	$(call expect_failure,$(CHECKS_ENV) $(CHECKS_PYTHON) scripts/own/flat_timing.py --top ptw_slice \
+		--netlist ptw_slice=$(CHECKS_BUILD)/estimate/ptw_slice.v --estimate ptw_slice=$(CHECKS_BUILD)/estimate/ptw_slice.spef \
+		--mode func=constraints/ptw_slice_func.sdc --corners SS --clocks ideal \
+		--extra-sdc tests/cases/own/flat_timing_fast_clock.sdc --work $(CHECKS_BUILD)/fails/flat_fast \
+		--timer "$(CHECK_TIMER)",$(CHECKS_BUILD)/fails/flat_fast.log,^FAIL flat timing: .*func SS setup)
+
+# Skew across the hierarchy on sign-off's extraction
+check-skew:
+	$(CHECKS_ENV) $(CHECKS_PYTHON) scripts/own/clock_skew.py --top ptw \
+		--netlist ptw_slice=$(SIGNOFF_SLICE_OUT)/layout/final.v --netlist ptw=$(SIGNOFF_TOP_OUT)/layout/final.v \
+		--parasitics ptw_slice=$(SIGNOFF_SLICE_OUT)/parasitics --parasitics ptw=$(SIGNOFF_TOP_OUT)/parasitics \
+		--sdc constraints/ptw_func.sdc --limits $(CHECK_LIMITS) \
+		--work $(CHECKS_BUILD)/skew --timer "$(CHECK_TIMER)" --jobs $(CHECK_TIMER_JOBS)
+
+# Needs a clock tree in both placed databases (PLACED_SLICE=build/ptw_slice/cts and the top's)
+check-skew-placed: check-estimate
+	$(CHECKS_ENV) $(CHECKS_PYTHON) scripts/own/clock_skew.py --top ptw \
+		--netlist ptw_slice=$(CHECKS_BUILD)/estimate/ptw_slice.v --netlist ptw=$(CHECKS_BUILD)/estimate/ptw.v \
+		--estimate ptw_slice=$(CHECKS_BUILD)/estimate/ptw_slice.spef --estimate ptw=$(CHECKS_BUILD)/estimate/ptw.spef \
+		--sdc constraints/ptw_func.sdc --limits $(CHECK_LIMITS) \
+		--work $(CHECKS_BUILD)/placed/skew --timer "$(CHECK_TIMER)" --jobs $(CHECK_TIMER_JOBS)
+
+# Limits under the skew of the slice's clock tree, on its estimate
+TREE_SLICE ?= build/ptw_slice/cts
+
+check-skew-fails:
+	mkdir -p $(CHECKS_BUILD)/fails/estimate
+	$(call estimate_parasitics,ptw_slice,$(TREE_SLICE).odb,$(CHECKS_BUILD)/fails/estimate,)
+	$(call expect_failure,$(CHECKS_ENV) $(CHECKS_PYTHON) scripts/own/clock_skew.py --top ptw_slice \
+		--netlist ptw_slice=$(CHECKS_BUILD)/fails/estimate/ptw_slice.v \
+		--estimate ptw_slice=$(CHECKS_BUILD)/fails/estimate/ptw_slice.spef \
+		--sdc constraints/ptw_slice_func.sdc --corners SS --limits tests/cases/own/skew_limits_tight.toml \
+		--work $(CHECKS_BUILD)/fails/skew --timer "$(CHECK_TIMER)",$(CHECKS_BUILD)/fails/skew.log,^FAIL clock skew:.*over)
+
+# Utilization, SLVT share, hold buffers and chain length: slice DEF and netlist, top DEF and netlist
+limits_check = $(CHECKS_PYTHON) scripts/own/design_limits.py --limits $(CHECK_LIMITS) \
+	--level ptw_slice $(1) $(2) --level ptw $(3) $(4)
+
+check-limits:
+	$(call limits_check,$(CHECK_SLICE_DEF),$(CHECK_SLICE_NETLIST),$(CHECK_TOP_DEF),$(CHECK_TOP_NETLIST))
+
+check-limits-placed:
+	$(call limits_check,$(PLACED_SLICE).def,$(PLACED_SLICE).v,$(PLACED_TOP).def,$(PLACED_TOP).v)
+
+# A slice stand-in over every limit, its netlist written by the case's generator
+check-limits-fails:
+	mkdir -p $(CHECKS_BUILD)/fails/limits_over
+	$(CHECKS_PYTHON) tests/cases/own/limits_over/slice_netlist.py $(CHECKS_BUILD)/fails/limits_over/ptw_slice.v
+	$(call expect_failure,$(CHECKS_PYTHON) scripts/own/design_limits.py --limits $(CHECK_LIMITS) \
+		--level ptw_slice tests/cases/own/limits_over/ptw_slice.def $(CHECKS_BUILD)/fails/limits_over/ptw_slice.v,\
+		$(CHECKS_BUILD)/fails/limits_over.log,^FAIL design limits: 5 misses)
