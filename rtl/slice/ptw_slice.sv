@@ -171,6 +171,9 @@ module ptw_slice
   logic [2:0] end_status;
   logic [36:0] end_address;
 
+  logic [LINE_W-1:0] send_line;
+  logic send_held;
+
   logic write_valid;
   logic write_install;
   logic [ENTRY_W-1:0] write_entry;
@@ -221,6 +224,10 @@ module ptw_slice
     .decode_address(end_address),
     .merge_context(merge_context),
     .merge_tombstone(merge_tombstone),
+    .request_line(send_line),
+    .request_held(send_held),
+    .rdreq_valid(rdreq_valid),
+    .rdreq_addr(rdreq_addr),
     .leaf_ready(leaf_ready),
     .leaf_valid(leaf_valid),
     .leaf_id(leaf_id),
@@ -361,6 +368,8 @@ module ptw_slice
     .fill_entry_install(fill_entry_install),
     .release_valid(write_valid),
     .release_entry(write_entry),
+    .send_line(send_line),
+    .send_held(send_held),
     .rdreq_valid(rdreq_valid),
     .rdreq_ready(rdreq_ready),
     .rdreq_addr(rdreq_addr),

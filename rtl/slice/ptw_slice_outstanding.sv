@@ -32,6 +32,10 @@ module ptw_slice_outstanding
   input  logic release_valid,
   input  logic [ENTRY_W-1:0] release_entry,
 
+  // Line of the next read, held while a write of it waits in the slice
+  output logic [LINE_W-1:0] send_line,
+  input  logic send_held,
+
   // Read request pins
   output logic rdreq_valid,
   input  logic rdreq_ready,
@@ -104,7 +108,7 @@ module ptw_slice_outstanding
   assign prefetch_waiting = entry_pending & entry_prefetch;
   assign send_pick = (demand_waiting != '0) ? demand_waiting : prefetch_waiting;
   assign send_grant = send_pick & (~send_pick + OUTSTANDING'(1));
-  assign send = ready_pin && (send_pick != '0);
+  assign send = ready_pin && (send_pick != '0) && !send_held;
 
   always_comb begin
     send_entry = '0;
@@ -114,6 +118,8 @@ module ptw_slice_outstanding
       end
     end
   end
+
+  assign send_line = entry_line[send_entry];
 
   // Entries
   for (genvar e = 0; e < OUTSTANDING; e++) begin : gen_entry
@@ -205,7 +211,7 @@ module ptw_slice_outstanding
   );
 
   always_ff @(posedge request_clk) begin
-    rdreq_addr <= entry_line[send_entry];
+    rdreq_addr <= send_line;
     rdreq_tag <= 4'(send_entry);
     rdreq_prefetch <= entry_prefetch[send_entry];
   end

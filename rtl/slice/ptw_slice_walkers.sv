@@ -57,6 +57,14 @@ module ptw_slice_walkers
   input  logic [CONTEXT_W-1:0] merge_context,
   output logic [63:0] merge_tombstone,
 
+  // Line of the next read, held while a write of it waits here
+  input  logic [LINE_W-1:0] request_line,
+  output logic request_held,
+
+  // Read request pins, for the check
+  input  logic rdreq_valid,
+  input  logic [LINE_W-1:0] rdreq_addr,
+
   // Leaf records
   input  logic leaf_ready,
   output logic leaf_valid,
@@ -169,6 +177,20 @@ module ptw_slice_walkers
 
   assign merge_tombstone = context_tombstone[merge_context];
 
+  // Hold a read while a leaf write of its line waits in a context or ends in stage 4.
+  // The read leaves a cycle later, when such a write is in a context or on the leaf pins.
+  logic [WALKERS-1:0] context_write;
+  logic [WALKERS-1:0] context_match;
+  logic decode_match;
+
+  for (genvar c = 0; c < WALKERS; c++) begin : gen_write
+    assign context_write[c] = context_done[c] && (context_status[c] == STATUS_DONE);
+    assign context_match[c] = context_write[c] && (context_node[c][39:6] == request_line);
+  end
+
+  assign decode_match = decode_valid && decode_end && (decode_status == STATUS_DONE) && (decode_address[36:3] == request_line);
+  assign request_held = (context_match != '0) || decode_match;
+
   // Leaf record pin registers
   logic leaf_ready_pin;
   logic leaf_clk;
@@ -234,5 +256,19 @@ module ptw_slice_walkers
     leaf_addr <= retire_node;
     leaf_data <= (retire_status == STATUS_DONE) ? retire_tombstone : '0;
   end
+
+`ifndef SYNTHESIS
+  // Check that no read of a line leaves while a leaf write of it is in the slice
+  always_ff @(posedge clk) begin
+    if (rst_n && rdreq_valid) begin
+      for (int c = 0; c < WALKERS; c++) begin
+        assert (!(context_write[c] && (context_node[c][39:6] == rdreq_addr)))
+          else $error("line read sent while context %0d holds a write of it", c);
+      end
+      assert (!(leaf_valid && (leaf_status == STATUS_DONE) && (leaf_addr[36:3] == rdreq_addr)))
+        else $error("line read sent beside a leaf write of it");
+    end
+  end
+`endif
 
 endmodule

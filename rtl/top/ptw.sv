@@ -111,10 +111,9 @@ module ptw
   logic [3:0] column_leaf_valid;
   logic [3:0][LEAF_W-1:0] column_leaf;
   logic [3:0] column_leaf_take;
-  /* verilator lint_off UNUSEDSIGNAL */
   logic [3:0] column_leaf_south;
-  /* verilator lint_on UNUSEDSIGNAL */
   logic [3:0] column_request_valid;
+  logic [3:0] column_request_hold;
   logic [3:0][REQUEST_W-1:0] column_request;
   logic [3:0] column_request_south;
   logic [3:0] column_request_take;
@@ -134,6 +133,9 @@ module ptw
 
   // Write, invalidate and completion side
   logic leaf_pick;
+  logic [1:0] write_pending_valid;
+  logic [1:0][2:0] write_pending_slice;
+  logic [1:0][33:0] write_pending_line;
   logic [4:0] tracker_free_index;
   logic tracker_alloc;
   logic [12:0] record_id;
@@ -256,15 +258,30 @@ module ptw
 
   // Slice receive queues, merged per column
   for (genvar c = 0; c < 4; c++) begin : g_column
+    logic [1:0] leaf_in_valid;
+    logic [1:0][LEAF_W-1:0] leaf_in;
     logic [1:0][QUEUE_DEPTH-1:0] leaf_select;
+    logic [1:0][QUEUE_DEPTH-1:0] leaf_occupied;
     logic [1:0][QUEUE_DEPTH-1:0][LEAF_W-1:0] leaf_entry;
     logic [1:0] leaf_pop;
     logic [1:0][QUEUE_DEPTH-1:0] request_select;
     logic [1:0][QUEUE_DEPTH-1:0][REQUEST_W-1:0] request_entry;
     logic [1:0] request_pop;
+    logic request_next_valid;
+    logic request_next_south;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [REQUEST_W-1:0] request_next;
+    logic [1:0][QUEUE_DEPTH-1:0] request_occupied;
+    logic leaf_next_valid;
+    logic leaf_next_south;
+    logic [LEAF_W-1:0] leaf_next;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     for (genvar r = 0; r < 2; r++) begin : g_row
       localparam int S = c + 4 * r;
+
+      assign leaf_in_valid[r] = leaf_valid[S];
+      assign leaf_in[r] = {leaf_id[S], leaf_status[S], leaf_level[S], leaf_addr[S], leaf_data[S]};
 
       ptw_slice_queue #(
         .WIDTH(LEAF_W),
@@ -273,11 +290,12 @@ module ptw
         .clk(clk),
         .rst_n(core_rst_n),
         .scan_en(scan_en),
-        .in_valid(leaf_valid[S]),
-        .in_data({leaf_id[S], leaf_status[S], leaf_level[S], leaf_addr[S], leaf_data[S]}),
+        .in_valid(leaf_in_valid[r]),
+        .in_data(leaf_in[r]),
         .ready(leaf_ready[S]),
         .pop(leaf_pop[r]),
         .head_select(leaf_select[r]),
+        .occupied(leaf_occupied[r]),
         .entry(leaf_entry[r])
       );
 
@@ -293,6 +311,7 @@ module ptw
         .ready(slice_rdreq_ready[S]),
         .pop(request_pop[r]),
         .head_select(request_select[r]),
+        .occupied(request_occupied[r]),
         .entry(request_entry[r])
       );
     end
@@ -310,7 +329,10 @@ module ptw
       .take(column_leaf_take[c]),
       .out_valid(column_leaf_valid[c]),
       .out_south(column_leaf_south[c]),
-      .out_data(column_leaf[c])
+      .out_data(column_leaf[c]),
+      .next_valid(leaf_next_valid),
+      .next_south(leaf_next_south),
+      .next_data(leaf_next)
     );
 
     ptw_column_merge #(
@@ -326,7 +348,37 @@ module ptw
       .take(column_request_take[c]),
       .out_valid(column_request_valid[c]),
       .out_south(column_request_south[c]),
-      .out_data(column_request[c])
+      .out_data(column_request[c]),
+      .next_valid(request_next_valid),
+      .next_south(request_next_south),
+      .next_data(request_next)
+    );
+
+    // Hold the column's read while a write of its line waits
+    ptw_read_hold #(
+      .COLUMN(c),
+      .DEPTH(QUEUE_DEPTH),
+      .LEAF_W(LEAF_W)
+    ) u_read_hold (
+      .clk(clk),
+      .rst_n(core_rst_n),
+      .next_valid(request_next_valid),
+      .next_south(request_next_south),
+      .next_line(request_next[33:0]),
+      .hold(column_request_hold[c]),
+      .pin_valid(leaf_in_valid),
+      .pin_leaf(leaf_in),
+      .queue_occupied(leaf_occupied),
+      .queue_leaf(leaf_entry),
+      .column_valid(column_leaf_valid[c]),
+      .column_south(column_leaf_south[c]),
+      .column_leaf(column_leaf[c]),
+      .pending_valid(write_pending_valid),
+      .pending_slice(write_pending_slice),
+      .pending_line(write_pending_line),
+      .accept(request_accept && !rdreq_tag[7]),
+      .accept_slice(rdreq_tag[6:4]),
+      .accept_line(rdreq_addr)
     );
   end
 
@@ -340,6 +392,7 @@ module ptw
     .bank_state(bank_state),
     .age_cap(cfg_age_cap),
     .column_valid(column_request_valid),
+    .column_hold(column_request_hold),
     .column_south(column_request_south),
     .column_request(column_request),
     .column_take(column_request_take),
@@ -360,6 +413,7 @@ module ptw
     .rst_n(core_rst_n),
     .scan_en(scan_en),
     .column_valid(column_leaf_valid),
+    .column_south(column_leaf_south),
     .column_leaf(column_leaf),
     .column_take(column_leaf_take),
     .leaf_pick(leaf_pick),
@@ -378,7 +432,10 @@ module ptw
     .wr_valid(wr_valid),
     .wr_addr(wr_addr),
     .wr_mask(wr_mask),
-    .wr_data(wr_data)
+    .wr_data(wr_data),
+    .pending_valid(write_pending_valid),
+    .pending_slice(write_pending_slice),
+    .pending_line(write_pending_line)
   );
 
   // Invalidate tracker

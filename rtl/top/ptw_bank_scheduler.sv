@@ -9,6 +9,7 @@ module ptw_bank_scheduler #(
   input  logic [543:0] bank_state,
   input  logic [7:0] age_cap,
   input  logic [3:0] column_valid,
+  input  logic [3:0] column_hold,
   input  logic [3:0] column_south,
   input  logic [3:0][38:0] column_request,
   output logic [3:0] column_take,
@@ -63,8 +64,8 @@ module ptw_bank_scheduler #(
     bank <= bank_state;
   end
 
-  // Choose one source to enter the queue, round robin
-  assign source_valid = {argument_valid, column_valid};
+  // Choose one source to enter the queue, round robin, passing over held columns
+  assign source_valid = {argument_valid, column_valid & ~column_hold};
 
   always_comb begin
     int candidate;

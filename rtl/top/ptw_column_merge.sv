@@ -13,7 +13,10 @@ module ptw_column_merge #(
   input  logic take,
   output logic out_valid,
   output logic out_south,
-  output logic [WIDTH-1:0] out_data
+  output logic [WIDTH-1:0] out_data,
+  output logic next_valid,
+  output logic next_south,
+  output logic [WIDTH-1:0] next_data
 );
 
   logic [1:0] head_valid;
@@ -45,6 +48,11 @@ module ptw_column_merge #(
       end
     end
   end
+
+  // Contents of the column register after this cycle
+  assign next_valid = load ? |head_valid : out_valid;
+  assign next_south = fill ? pick_south : out_south;
+  assign next_data = fill ? chosen : out_data;
 
   // Alternate between the north and south slice
   always_ff @(posedge clk) begin

@@ -61,6 +61,8 @@ module ptw_invalidate_tracker (
   logic [2:0] chosen_slot;
 
   logic [31:0] bi_pending;
+  logic reset_late;
+  logic [31:0] survive;
   logic response_valid;
   logic [4:0] response_tag;
   logic response_known;
@@ -115,7 +117,8 @@ module ptw_invalidate_tracker (
     logic [33:0] line;
     logic [2:0] slot;
 
-    assign enable = (alloc && free_first[e]) || !rst_n;
+    // Keep the payload through rst_n for the entries that survive it
+    assign enable = alloc && free_first[e];
 
     ptw_icg u_gate (
       .clk(clk),
@@ -204,15 +207,40 @@ module ptw_invalidate_tracker (
     end
   end
 
-  assign invalidate_pending = |bi_pending;
+  // Drain after rst_n until the entries that survived it are free as well
+  assign invalidate_pending = |bi_pending || !(&is_free);
 
   // Entry states
   assign issue = ready_any && bi_room;
 
+  // An entry whose write wr_* took keeps its back-invalidate through rst_n
+  // alone, because the host may hold the line. The states take the reset one
+  // cycle late, so that a write or back-invalidate that its port took in the
+  // first reset cycle is seen.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    reset_late <= !rst_n;
+  end
+
+  always_comb begin
+    for (int e = 0; e < 32; e++) begin
+      survive[e] = (state[e] == WRITING && written && written_index == 5'(e))
+                   || state[e] == READY
+                   || (state[e] == INVALIDATING && !bi_pending[e]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (scoreboard_clear) begin
       for (int e = 0; e < 32; e++) begin
         state[e] <= FREE;
+      end
+    end else if (reset_late) begin
+      for (int e = 0; e < 32; e++) begin
+        if (survive[e]) begin
+          state[e] <= READY;
+        end else begin
+          state[e] <= FREE;
+        end
       end
     end else begin
       for (int e = 0; e < 32; e++) begin
@@ -233,8 +261,8 @@ module ptw_invalidate_tracker (
             end
           end
           INVALIDATING: begin
-            if (response_valid && response_known && !draining && response_tag == 5'(e)) begin
-              state[e] <= COMPLETE;
+            if (response_valid && response_known && response_tag == 5'(e)) begin
+              state[e] <= draining ? FREE : COMPLETE;
             end
           end
           COMPLETE: begin

@@ -14,6 +14,7 @@ module ptw_slice_queue
   output logic ready,
   input  logic pop,
   output logic [DEPTH-1:0] head_select,
+  output logic [DEPTH-1:0] occupied,
   output logic [DEPTH-1:0][WIDTH-1:0] entry
 );
 
@@ -71,6 +72,16 @@ module ptw_slice_queue
       end
       count <= count_next;
       ready <= COUNT_W'(DEPTH) - count_next > COUNT_W'(SKID);
+    end
+  end
+
+  // Mark the entries that hold a record, counting on from the head
+  always_comb begin
+    occupied = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (COUNT_W'(i) < count) begin
+        occupied = occupied | DEPTH'((read_select << i) | (read_select >> (DEPTH - i)));
+      end
     end
   end
 

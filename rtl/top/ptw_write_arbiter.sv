@@ -7,6 +7,7 @@ module ptw_write_arbiter
   input  logic rst_n,
   input  logic scan_en,
   input  logic [3:0] column_valid,
+  input  logic [3:0] column_south,
   input  logic [3:0][119:0] column_leaf,
   output logic [3:0] column_take,
   output logic leaf_pick,
@@ -25,7 +26,10 @@ module ptw_write_arbiter
   output logic wr_valid,
   output logic [33:0] wr_addr,
   output logic [63:0] wr_mask,
-  output logic [511:0] wr_data
+  output logic [511:0] wr_data,
+  output logic [1:0] pending_valid,
+  output logic [1:0][2:0] pending_slice,
+  output logic [1:0][33:0] pending_line
 );
 
   logic [3:0] done;
@@ -36,6 +40,7 @@ module ptw_write_arbiter
   logic [3:0] pick;
   logic [119:0] leaf;
   logic [63:0] leaf_data;
+  logic [2:0] leaf_slice;
   logic write_push;
 
   logic write_room;
@@ -44,13 +49,16 @@ module ptw_write_arbiter
   logic [2:0] skid_slot;
   logic [63:0] skid_data;
   logic [4:0] skid_index;
+  logic [2:0] skid_slice;
   logic [4:0] wr_index;
+  logic [2:0] wr_slice;
   logic port_free;
   logic port_load;
   logic [33:0] load_line;
   logic [2:0] load_slot;
   logic [63:0] load_data;
   logic [4:0] load_index;
+  logic [2:0] load_slice;
   logic port_clk;
 
   // A leaf that writes needs room on wr_*, others need room towards
@@ -105,6 +113,7 @@ module ptw_write_arbiter
   assign record_level = leaf[103:101];
   assign record_status = leaf[106:104];
   assign record_id = leaf[119:107];
+  assign leaf_slice = {|(pick & column_south), chosen};
 
   assign write_push = |(pick & done);
   assign tracker_alloc = write_push;
@@ -114,13 +123,10 @@ module ptw_write_arbiter
   assign port_free = !wr_valid || wr_ready;
   assign port_load = port_free && (skid_valid || write_push);
   // Tell the tracker one cycle after the write is taken, to keep wr_ready off
-  // the entry states
+  // the entry states. No reset here, because a write taken in the first reset
+  // cycle must still reach the tracker.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      tracker_written <= 1'b0;
-    end else begin
-      tracker_written <= wr_valid && wr_ready;
-    end
+    tracker_written <= wr_valid && wr_ready;
   end
 
   always_ff @(posedge clk) begin
@@ -133,11 +139,13 @@ module ptw_write_arbiter
       load_slot = skid_slot;
       load_data = skid_data;
       load_index = skid_index;
+      load_slice = skid_slice;
     end else begin
       load_line = record_line;
       load_slot = record_slot;
       load_data = leaf_data;
       load_index = tracker_free_index;
+      load_slice = leaf_slice;
     end
   end
 
@@ -164,6 +172,7 @@ module ptw_write_arbiter
       skid_slot <= record_slot;
       skid_data <= leaf_data;
       skid_index <= tracker_free_index;
+      skid_slice <= leaf_slice;
     end
   end
 
@@ -178,10 +187,16 @@ module ptw_write_arbiter
   always_ff @(posedge port_clk) begin
     wr_addr <= load_line;
     wr_index <= load_index;
+    wr_slice <= load_slice;
     for (int s = 0; s < 8; s++) begin
       wr_mask[8 * s +: 8] <= load_slot == 3'(s) ? 8'hff : 8'h00;
       wr_data[64 * s +: 64] <= load_slot == 3'(s) ? load_data : 64'd0;
     end
   end
+
+  // Writes not yet taken on wr_*, for the read hold
+  assign pending_valid = {skid_valid, wr_valid};
+  assign pending_slice = {skid_slice, wr_slice};
+  assign pending_line = {skid_line, wr_addr};
 
 endmodule
