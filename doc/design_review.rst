@@ -189,9 +189,9 @@ confirmed for any row yet, so every entry in the last column is planned.
        accepted on ``rdreq_*`` before the write, so the refilled copy of R
        holds the slot's earlier entry, and a later walk to that slot reads it
        in place of the tombstone.
-     - No change to the block. The order is free and stated in the interface
-       specification (Where requests meet). Only a later walk to that same
-       slot can see the earlier entry, other slots and memory are correct, and
-       the rules of use ask for the flush bit where it matters.
+     - The slice holds a read of a line while a finished walk's write of that
+       line is still inside it, and the top holds a column's read candidate
+       while a write of that line from the same slice has not been accepted on
+       ``wr_*``. Assertions at both levels check the order.
      - ``orderings`` with ``wr_ready`` held low while R is replaced and read
        again (planned)

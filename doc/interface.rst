@@ -716,7 +716,10 @@ No port accepts a transfer while the logic behind it is in reset.
 ``cmd_ready`` is 0 and ``wr_valid``, ``rdreq_valid``, ``bi_req_valid`` and
 ``cpl_valid`` are 0 while the clk domain is in reset. A request that is held on
 one of these ports when ``rst_n`` is asserted is withdrawn, even though it was
-not accepted. ``reg_ack`` is 0 while the reg_clk domain is in reset.
+not accepted. The one exception is a back-invalidate whose write ``wr_*`` has
+already accepted: it is issued after the reset ends, its response is dropped,
+and ``cmd_ready`` stays 0 until that response has arrived, so that no host copy
+outlives the write. ``reg_ack`` is 0 while the reg_clk domain is in reset.
 ``rddata_*`` and ``bi_rsp_*`` that arrive during reset are dropped.
 
 The read-tag scoreboard (128 slice tags and 16 argument tags) and the
@@ -740,8 +743,8 @@ together.
      - ``rst_n`` alone
      - ``reg_rst_n`` alone
    * - walks and batches in flight
-     - lost. No record, and writes and back-invalidates not yet accepted are
-       withdrawn
+     - lost. No record. Writes not yet accepted are withdrawn. The
+       back-invalidate of every accepted write still goes out after the reset
      - keep running, with the configuration values that the clk domain holds
        at each step
    * - read and invalidate tags
@@ -967,11 +970,11 @@ Where requests meet
      - the later step reads the tombstone
    * - a line is needed again while a write of that line is still on its way
        to ``wr_*``
-     - order free. The read may overtake the write, so the refilled copy can
-       hold that slot's earlier entry until the line is replaced or flushed.
-       Only a later walk to that same slot can see it, and it then reads the
-       earlier entry in place of the tombstone. Other slots of the line are
-       unaffected, and memory keeps the tombstone
+     - the read waits. The slice sends no read of a line while a finished
+       walk's write of that line is still inside it, and the top admits no
+       read of a line to the bank scheduler while a write of that line from
+       the same slice has not yet been accepted on ``wr_*``. The read
+       therefore returns the tombstone
    * - a prefetch predicts a cached or outstanding line
      - no prefetch is issued
    * - a prefetch predicts the line that a demand miss allocates in the same
@@ -1033,12 +1036,10 @@ The results above hold only while you keep these rules.
 * Change the configuration only while ``STATUS.busy`` is 0, and wait for
   ``STATUS.config_pending`` to read 0 before the next command.
 * Walks that write the same slot in different batches in flight complete in a
-  free order. A later walk to a slot that an earlier batch wrote can read the
-  slot's earlier entry until the next flush. If that matters, set the flush bit
-  in the later command.
+  free order. If the order matters, wait for the first batch's last record.
 * At power-up, assert both resets together for at least 8 ``reg_clk`` cycles,
   so that the clk domain sees them together and clears the scoreboards.
 * After ``rst_n`` alone, the walks of the batches in flight have no records.
-  Their writes may have reached memory without a back-invalidate, so drop any
-  cached copy of those trees' lines before you use them.
+  Their accepted writes are in memory and back-invalidated, so read the trees
+  again to learn which slots were written.
 * Do not assert ``reg_rst_n`` alone while a batch is in flight.

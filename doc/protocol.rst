@@ -201,7 +201,7 @@ model, and ``make model`` shows that turning it off breaks the property named.
        that line from the same slice is still in the block
        (``HOLD_READ_BEHIND_WRITE``)
      - resident lines equal memory plus pending writes
-     - new rule, proposed
+     - new rule, adopted in the slice and the top
    * - PM-2
      - no walk joins a read that was outstanding at a flush
        (``NO_JOIN_AFTER_FLUSH``)
@@ -211,7 +211,7 @@ model, and ``make model`` shows that turning it off breaks the property named.
      - a tracker entry whose write ``wr_*`` accepted keeps its
        back-invalidate through ``rst_n`` alone (``KEEP_ACCEPTED_INVALIDATES``)
      - an outdated host copy has its back-invalidate pending
-     - new rule, proposed
+     - new rule, adopted in the invalidate tracker
    * - PM-4
      - tags drain before a command after ``rst_n`` alone
        (``DRAIN_TAGS_AFTER_RESET``)
@@ -235,7 +235,9 @@ model, and ``make model`` shows that turning it off breaks the property named.
      - the victim is never the way of the buffer or of a leaf step in stage 3
        or 4 (``VICTIM_SPARES_MERGED_LEAF``)
      - the buffer belongs to the line in its way
-     - new rule, proposed
+     - new rule, not adopted. The slice lets the fill take such a way and
+       discards the merged half line from the cache, while its masked write
+       still goes out. The model does not check that variant
 
 PM-1, the read of a line with a write still in the block
     A walk merges its tombstone into line R and queues the masked write. The
