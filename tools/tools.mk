@@ -6,8 +6,8 @@ THREADS ?= 8
 # Synthesis
 SYNTHESIS = gatesyn tools/synth.tcl
 
-# Place and route, one script a session
-LAYOUT = laypnr -exit
+# Place and route, one script a session, with the tool's own reports
+LAYOUT = LAYOUT_REPORTS=$(CURDIR)/tools/layout_reports.tcl laypnr -exit
 
 # Equivalence
 REFERENCE = gatesyn ref
