@@ -46,8 +46,23 @@ set_port_budget {wr_*} 550 $outside
 set_port_budget {bank_*} 625 $outside
 set_port_budget {rdreq_*} 550 $outside
 set_port_budget {bi_*} 450 $outside
-set_port_budget {cmd_*} 600 $outside
 set_port_budget {cpl_*} 550 $outside
+
+# Command port
+# cmd_data bits 39 and 49 to 127 are reserved and read by nothing. They take their budget against the clock
+# alone, because a delay from a reference pin makes a port that drives nothing an unconstrained endpoint.
+set command {}
+set reserved {}
+foreach port [get_ports cmd_*] {
+    set name [get_property $port name]
+    if {[regexp {^cmd_data\[([0-9]+)\]$} $name -> bit] && ($bit == 39 || $bit > 48)} {
+        lappend reserved $name
+    } else {
+        lappend command $name
+    }
+}
+set_port_budget $command 600 $outside
+set_port_budget $reserved 600 [list -clock clk]
 
 # Register port
 set_port_budget {reg_req reg_write reg_addr* reg_wdata* reg_ack reg_rdata*} 4000 $register_side

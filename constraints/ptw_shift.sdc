@@ -44,7 +44,23 @@ proc set_port_budget {patterns budget reference} {
 set_port_budget {reg_req reg_write reg_addr* reg_wdata* reg_ack reg_rdata*} 4000 $register_side
 
 # Channel controller and scan ports
-set_port_budget {rddata_* wr_* bank_* rdreq_* bi_* cmd_* cpl_*} 4000 $outside
+set_port_budget {rddata_* wr_* bank_* rdreq_* bi_* cpl_*} 4000 $outside
+
+# Command port
+# cmd_data bits 39 and 49 to 127 are reserved and read by nothing. They take their budget against the clock
+# alone, because a delay from a reference pin makes a port that drives nothing an unconstrained endpoint.
+set command {}
+set reserved {}
+foreach port [get_ports cmd_*] {
+    set name [get_property $port name]
+    if {[regexp {^cmd_data\[([0-9]+)\]$} $name -> bit] && ($bit == 39 || $bit > 48)} {
+        lappend reserved $name
+    } else {
+        lappend command $name
+    }
+}
+set_port_budget $command 4000 $outside
+set_port_budget $reserved 4000 [list -clock clk]
 set_port_budget {scan_en test_mode scan_in* scan_out*} 4000 $outside
 
 # Asynchronous resets

@@ -15,28 +15,40 @@ export FLOW_ROOT PLATFORM_DIR THREADS
 SLICE_BUILD = $(FLOW_BUILD)/ptw_slice
 TOP_BUILD = $(FLOW_BUILD)/ptw
 
+# Platform views for the GDS
+# The SRAMs have no layout in the platform, so their cells stay empty, as their abstracts allow.
+PLATFORM_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+CELL_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+LAYER_MAP = $(PLATFORM_DIR)/KLayout/asap7.lyt
+
+# Stream a level to GDS: level, build folder, block LEFs, block GDS
+gds_stage = $(PYTHON_EXE) flow/stages/gds.py --tech $(LAYER_MAP) --def $(2)/final/$(1).def --top $(1) \
+	--lefs $(PLATFORM_LEFS) $(3) --cells $(CELL_GDS) $(if $(4),--blocks $(4)) --allow-empty 'fakeram7_.*' \
+	--out $(2)/final/$(1).gds > $(2)/gds.log 2>&1 || { tail -n 20 $(2)/gds.log; exit 1; }
+
 # Sources by level
 RTL_COMMON = rtl/ptw_pkg.sv $(filter-out rtl/lib/model/%,$(wildcard rtl/lib/*.sv))
 SLICE_SOURCES ?= $(RTL_COMMON) $(wildcard rtl/slice/*.sv)
 TOP_SOURCES ?= $(RTL_COMMON) $(wildcard rtl/top/*.sv) rtl/slice/ptw_slice.sv
 
 FLOW_COMMON = $(filter-out flow/common/clock.tcl,$(wildcard flow/common/*.tcl))
-SLICE_FLOW = $(FLOW_COMMON) $(wildcard flow/ptw_slice/*.tcl)
-TOP_FLOW = $(FLOW_COMMON) $(wildcard flow/ptw/*.tcl)
+SLICE_FLOW = $(FLOW_COMMON) $(filter-out %/clock.tcl,$(wildcard flow/ptw_slice/*.tcl))
+TOP_FLOW = $(FLOW_COMMON) $(filter-out %/clock.tcl,$(wildcard flow/ptw/*.tcl))
 
 # Run one layout stage: level, build folder, stage, log
 layout_stage = LEVEL=$(1) BUILD_DIR=$(2) $(LAYOUT) flow/stages/$(3).tcl > $(2)/$(3).log 2>&1 \
 	|| { tail -n 40 $(2)/$(3).log; echo "$(1): $(3) failed, see $(2)/$(3).log"; exit 1; }
 
-.PHONY: synth-slice floorplan-slice place-slice views-slice cts-slice
-.PHONY: synth-top floorplan-top place-top cts-top flow-images
+.PHONY: synth-slice floorplan-slice place-slice cts-slice route-slice final-slice views-slice
+.PHONY: synth-top floorplan-top place-top cts-top route-top final-top flow-images routed-images
 .PHONY: ci-flow ci-equivalence ci-floorplan-check ci-floorplan-check-fails floorplan-check-slice floorplan-check-top
 
 # Slice
 synth-slice: $(SLICE_BUILD)/synth.v
 floorplan-slice: $(SLICE_BUILD)/floorplan.odb
 place-slice: $(SLICE_BUILD)/place.odb
-views-slice: $(SLICE_BUILD)/views/ptw_slice.lef
 
 $(SLICE_BUILD)/synth.v: $(SLICE_SOURCES) constraints/ptw_slice_func.sdc tools/synth.tcl flow/common/platform.tcl
 	mkdir -p $(@D)
@@ -50,19 +62,36 @@ $(SLICE_BUILD)/floorplan.odb: $(SLICE_BUILD)/synth.v $(SLICE_FLOW) flow/stages/f
 $(SLICE_BUILD)/place.odb: $(SLICE_BUILD)/floorplan.odb flow/stages/place.tcl
 	$(call layout_stage,ptw_slice,$(SLICE_BUILD),place)
 
-# Abstract and a timing model for each corner, each corner in a session of its own
-$(SLICE_BUILD)/views/ptw_slice.lef: $(SLICE_BUILD)/place.odb flow/stages/views.tcl
-	mkdir -p $(@D)
-	CORNER=SS $(call layout_stage,ptw_slice,$(SLICE_BUILD),views)
-	mv $(SLICE_BUILD)/views.log $(SLICE_BUILD)/views_SS.log
-	CORNER=FF $(call layout_stage,ptw_slice,$(SLICE_BUILD),views)
-	mv $(SLICE_BUILD)/views.log $(SLICE_BUILD)/views_FF.log
-
-# Clock tree, a first version
+# Clock tree
 cts-slice: $(SLICE_BUILD)/cts.odb
 
 $(SLICE_BUILD)/cts.odb: $(SLICE_BUILD)/place.odb flow/stages/cts.tcl flow/common/clock.tcl flow/ptw_slice/clock.tcl
 	$(call layout_stage,ptw_slice,$(SLICE_BUILD),cts)
+
+# Routing, fill, GDS and the views for the top
+route-slice: $(SLICE_BUILD)/route.odb
+final-slice: $(SLICE_BUILD)/final/ptw_slice.gds
+views-slice: $(SLICE_BUILD)/views/ptw_slice.lef
+
+$(SLICE_BUILD)/grt.odb: $(SLICE_BUILD)/cts.odb flow/stages/grt.tcl
+	$(call layout_stage,ptw_slice,$(SLICE_BUILD),grt)
+
+$(SLICE_BUILD)/route.odb: $(SLICE_BUILD)/grt.odb flow/stages/route.tcl
+	$(call layout_stage,ptw_slice,$(SLICE_BUILD),route)
+
+$(SLICE_BUILD)/final/ptw_slice.odb: $(SLICE_BUILD)/route.odb flow/stages/final.tcl
+	$(call layout_stage,ptw_slice,$(SLICE_BUILD),final)
+
+$(SLICE_BUILD)/final/ptw_slice.gds: $(SLICE_BUILD)/final/ptw_slice.odb flow/stages/gds.py
+	$(call gds_stage,ptw_slice,$(SLICE_BUILD),,)
+
+# Abstract and a timing model for each corner, each corner in a session of its own
+$(SLICE_BUILD)/views/ptw_slice.lef: $(SLICE_BUILD)/final/ptw_slice.odb flow/stages/views.tcl
+	mkdir -p $(@D)
+	for corner in SS TT FF; do \
+		CORNER=$$corner $(call layout_stage,ptw_slice,$(SLICE_BUILD),views); \
+		mv $(SLICE_BUILD)/views.log $(SLICE_BUILD)/views_$$corner.log; \
+	done
 
 # Netlist without scan outputs for the equivalence check
 $(SLICE_BUILD)/place_scanless.v: $(SLICE_BUILD)/place.odb flow/stages/scanless.tcl
@@ -86,26 +115,49 @@ $(TOP_BUILD)/place.odb: $(TOP_BUILD)/floorplan.odb flow/stages/place.tcl
 	$(call layout_stage,ptw,$(TOP_BUILD),place)
 
 cts-top: $(TOP_BUILD)/cts.odb
+route-top: $(TOP_BUILD)/route.odb
+final-top: $(TOP_BUILD)/final/ptw.gds
 
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/place.odb flow/stages/cts.tcl flow/common/clock.tcl flow/ptw/clock.tcl
 	$(call layout_stage,ptw,$(TOP_BUILD),cts)
 
-# Pictures of the placed levels
-flow-images: doc/images/ptw_slice_placed.png doc/images/ptw_placed.png
+$(TOP_BUILD)/grt.odb: $(TOP_BUILD)/cts.odb flow/stages/grt.tcl
+	$(call layout_stage,ptw,$(TOP_BUILD),grt)
 
-# Draw at 0.2 um a pixel, then shrink to a small picture of 32 colours
-image_stage = LEVEL=$(1) BUILD_DIR=$(2) IMAGE=$(3) QT_QPA_PLATFORM=offscreen \
+$(TOP_BUILD)/route.odb: $(TOP_BUILD)/grt.odb flow/stages/route.tcl
+	$(call layout_stage,ptw,$(TOP_BUILD),route)
+
+$(TOP_BUILD)/final/ptw.odb: $(TOP_BUILD)/route.odb flow/stages/final.tcl
+	$(call layout_stage,ptw,$(TOP_BUILD),final)
+
+$(TOP_BUILD)/final/ptw.gds: $(TOP_BUILD)/final/ptw.odb $(SLICE_BUILD)/final/ptw_slice.gds flow/stages/gds.py
+	$(call gds_stage,ptw,$(TOP_BUILD),$(SLICE_BUILD)/views/ptw_slice.lef,$(SLICE_BUILD)/final/ptw_slice.gds)
+
+# Pictures of the placed and routed levels
+flow-images: doc/images/ptw_slice_placed.png doc/images/ptw_placed.png
+routed-images: doc/images/ptw_slice_routed.png doc/images/ptw_routed.png
+
+# Draw at 0.2 um a pixel, then shrink to a small picture of 32 colours: level, build folder, picture, DEF, wires
+image_stage = LEVEL=$(1) BUILD_DIR=$(2) IMAGE=$(3) LAYOUT_DEF=$(4) WIRES=$(5) QT_QPA_PLATFORM=offscreen \
 	openroad -no_splash -exit flow/stages/image.tcl > $(2)/image.log 2>&1 \
 	|| { tail -n 20 $(2)/image.log; exit 1; }; \
 	convert $(3) -resize '1400x>' -colors 32 $(3)
 
 doc/images/ptw_slice_placed.png: $(SLICE_BUILD)/place.odb flow/stages/image.tcl
 	mkdir -p $(@D)
-	$(call image_stage,ptw_slice,$(SLICE_BUILD),$@)
+	$(call image_stage,ptw_slice,$(SLICE_BUILD),$@,$(SLICE_BUILD)/place.def,0)
 
 doc/images/ptw_placed.png: $(TOP_BUILD)/place.odb flow/stages/image.tcl
 	mkdir -p $(@D)
-	$(call image_stage,ptw,$(TOP_BUILD),$@)
+	$(call image_stage,ptw,$(TOP_BUILD),$@,$(TOP_BUILD)/place.def,0)
+
+doc/images/ptw_slice_routed.png: $(SLICE_BUILD)/final/ptw_slice.odb flow/stages/image.tcl
+	mkdir -p $(@D)
+	$(call image_stage,ptw_slice,$(SLICE_BUILD),$@,$(SLICE_BUILD)/final/ptw_slice.def,1)
+
+doc/images/ptw_routed.png: $(TOP_BUILD)/final/ptw.odb flow/stages/image.tcl
+	mkdir -p $(@D)
+	$(call image_stage,ptw,$(TOP_BUILD),$@,$(TOP_BUILD)/final/ptw.def,1)
 
 # Continuous integration
 # The slice is synthesized, floorplanned and placed afresh in a folder of its own, and the top is

@@ -33,16 +33,19 @@ proc tree_root {net} {
     }
 }
 
-# Hang each detached clock pin on the nearest leaf net of its own clock's tree
+# Give each detached clock pin a buffer of its own beside it, at the level of the leaf buffers
+# The buffer copies the nearest leaf buffer of the pin's clock and hangs on that buffer's input net, so that
+# the macro is clocked like the registers around it and no leaf takes the extra wire and load.
 proc attach_macro_clocks {detached} {
     set block [ord::get_db_block]
+    set count 0
     foreach item $detached {
         lassign $item iterm root
         lassign [$iterm getAvgXY] found x y
         set best ""
         set best_distance 1e18
         foreach inst [$block getInsts] {
-            if {![string match *clkbuf* [$inst getName]] && ![string match *clkload* [$inst getName]]} continue
+            if {![string match *clkbuf* [$inst getName]]} continue
             set output [[$inst findITerm Y] getNet]
             if {$output eq "NULL"} continue
             set leaf 0
@@ -56,15 +59,58 @@ proc attach_macro_clocks {detached} {
             lassign [$inst getLocation] bx by
             set distance [expr {abs($bx - $x) + abs($by - $y)}]
             if {$distance < $best_distance} {
-                set best $output
+                set best $inst
                 set best_distance $distance
             }
         }
         if {$best eq ""} {
-            set best $root
+            $iterm connect $root
+            puts "clock: [[$iterm getInst] getName] on the root net [$root getName]"
+            continue
         }
-        $iterm connect $best
-        puts [format "clock: %s/%s on %s, %.1f um away" [[$iterm getInst] getName] \
-            [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / 1000.0}]]
+        set parent [[$best findITerm A] getNet]
+        set buffer [odb::dbInst_create $block [$best getMaster] clkbuf_macro_$count]
+        set net [odb::dbNet_create $block clknet_macro_$count]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $parent
+        [$buffer findITerm Y] connect $net
+        $iterm connect $net
+        $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+        $buffer setPlacementStatus PLACED
+        puts [format "clock: %s/%s on %s beside it, fed from %s" [[$iterm getInst] getName] \
+            [[$iterm getMTerm] getName] [$buffer getName] [$parent getName]]
+        incr count
     }
+}
+
+# Clock arrival at the registers of a clock, at one corner
+# Each register counts at the middle of its early and late arrival of the rising edge. Clock gates and
+# hardened blocks are left out, SRAMs count. Returns a dict of pin names and arrivals.
+proc register_arrivals {clock corner {skip {ICG* ptw_slice}}} {
+    set head "([get_name $clock] ^) r "
+    set scene [expr {[llength $::corners] > 1 ? [list -scene $corner] : {}}]
+    set arrivals {}
+    foreach pin [all_registers -rise_clock $clock -clock_pins -edge_triggered] {
+        set master [get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] name]
+        if {[lsearch -glob $skip $master] >= 0} continue
+        with_output_to_variable text { report_arrival {*}$scene -digits 2 $pin }
+        set at [string first $head $text]
+        if {$at < 0} continue
+        if {[scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] == 2} {
+            dict set arrivals [get_full_name $pin] [expr {($early + $late) / 2.0}]
+        }
+    }
+    return $arrivals
+}
+
+# Lowest, highest and mean of a dict of arrivals
+proc arrival_range {arrivals} {
+    set values [dict values $arrivals]
+    if {![llength $values]} {
+        return {0 0 0}
+    }
+    set low [tcl::mathfunc::min {*}$values]
+    set high [tcl::mathfunc::max {*}$values]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    return [list $low $high $mean]
 }

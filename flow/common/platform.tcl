@@ -12,15 +12,19 @@ set vt_flavours {LVT RVT SLVT}
 proc corner_libs {corner} {
     global lib_dir vt_flavours
     set files {}
+    # Name each release, because the fast corner holds a second, newer release of one group.
     foreach vt $vt_flavours {
-        foreach group {INVBUF SIMPLE AO OA} {
-            lappend files {*}[glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]
+        foreach {group release} {INVBUF 220122 SIMPLE 211120 AO 211120 OA 211120} {
+            lappend files $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$release.lib.gz
         }
-        lappend files {*}[glob $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib]
+        lappend files $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
     }
     lappend files $lib_dir/fakeram7_64x256.lib $lib_dir/fakeram7_256x32.lib
     return $files
 }
+
+# Corners by the names that the block views carry
+set corner_views {SS slow TT typical FF fast}
 
 # Physical views
 set tech_lef $lef_dir/asap7_tech_1x_201209.lef
@@ -43,6 +47,10 @@ set synthesis_dont_use [concat $dont_use_cells SDF*]
 
 # Cells by role
 set tap_cell TAPCELL_ASAP7_75t_R
+set fill_cells {}
+foreach vt {R L SL} {
+    lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
 set site asap7sc7p5t
 set scan_flop_of {
     DFFHQNx1 SDFHx1

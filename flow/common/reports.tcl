@@ -8,7 +8,9 @@ proc report_stage {stage} {
         -digits 1 > ${prefix}_setup.rpt
     report_checks -path_delay min -group_path_count 10 -digits 1 > ${prefix}_hold.rpt
     report_check_types -max_slew -max_capacitance -max_fanout -violators > ${prefix}_limits.rpt
-    report_failing_paths -format tsv -slack_max 0 -file ${prefix}_failing.tsv
+    if {[llength [info commands tool_failing_paths]]} {
+        tool_failing_paths ${prefix}_failing.tsv
+    }
     report_design_area > ${prefix}_area.rpt
 
     set block [ord::get_db_block]
@@ -32,4 +34,24 @@ proc report_stage {stage} {
     close $summary
     report_design_area
     puts [exec cat ${prefix}_summary.txt]
+}
+
+# Clock arrival spread and skew at each corner
+proc report_clock_spread {stage} {
+    global build corners
+    set report [open $build/${stage}_clock.txt w]
+    foreach scene $corners {
+        foreach clock [all_clocks] {
+            set name [get_name $clock]
+            set arrivals [register_arrivals $clock $scene]
+            lassign [arrival_range $arrivals] low high mean
+            puts $report [format "%s %s registers %d arrival %.1f to %.1f ps, mean %.1f, spread %.1f" \
+                $name $scene [dict size $arrivals] $low $high $mean [expr {$high - $low}]]
+            set scene_option [expr {[llength $corners] > 1 ? [list -corner $scene] : {}}]
+            with_output_to_variable skew { report_clock_skew -clock $clock {*}$scene_option -digits 1 }
+            puts $report $skew
+        }
+    }
+    close $report
+    puts [exec cat $build/${stage}_clock.txt]
 }

@@ -8,12 +8,22 @@ set_thread_count $::env(THREADS)
 source $flow_root/flow/common/platform.tcl
 source $flow_root/flow/common/checks.tcl
 
-# Slow corner unless the stage names another
+# Slow corner unless the stage names others
 if {![info exists corner]} {
     set corner SS
+}
+if {![info exists corners]} {
+    set corners [list $corner]
 }
 
 # Views of hardened blocks that this level places
 set block_lefs {}
-set block_libs {}
+proc block_libs {corner} {
+    return {}
+}
 source $flow_root/flow/$level/setup.tcl
+
+# Steps of the place-and-route tool's own
+if {[info exists ::env(LAYOUT_REPORTS)]} {
+    source $::env(LAYOUT_REPORTS)
+}

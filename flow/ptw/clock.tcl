@@ -1,11 +1,302 @@
 # Top clock tree
 
-# Tree cells and wires
+set block [ord::get_db_block]
+set db [ord::get_db]
 set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set trunk_master [$db findMaster BUFx16f_ASAP7_75t_L]
+set pad_master BUFx4_ASAP7_75t_L
+set delay_master BUFx12f_ASAP7_75t_L
 
-# Build the tree
-# The slices' clock pins are sinks with the insertion delay of their timing views, and the top keeps
-# 30 ps of the skew budget between its registers and the slices. The own trunk along the spine with
-# four column taps replaces this balanced tree in a later version.
-clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_L -max_skew 30 \
+# Find the columns and the spine
+# A column's tap stands on the spine's centre line, between the clock pins of its two slices.
+set slice_pins {}
+set column_x {}
+set spine_low 0
+set spine_high 1e12
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "ptw_slice"} continue
+    regexp {([0-9]+)[^0-9]*$} [$inst getName] -> number
+    set column [expr {$number % 4}]
+    set pin [$inst findITerm clk]
+    lassign [$pin getAvgXY] found x y
+    dict lappend slice_pins $column $pin
+    dict set column_x $column $x
+    set box [$inst getBBox]
+    if {$number < 4} {
+        set spine_high [expr {min($spine_high, [$box yMin])}]
+    } else {
+        set spine_low [expr {max($spine_low, [$box yMax])}]
+    }
+}
+set spine_middle [expr {($spine_low + $spine_high) / 2}]
+set clock_net [[$block findBTerm clk] getNet]
+set entry_x [[[$block findBTerm clk] getBBox] xMin]
+
+# Take the slice clock pins off the clock until the tree is built
+foreach pin [concat {*}[dict values $slice_pins]] {
+    $pin disconnect
+}
+
+# Place one trunk buffer, driven by a net, and return its output net
+proc trunk_buffer {name x y input} {
+    global block trunk_master
+    set inst [odb::dbInst_create $block $trunk_master $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    [$inst findITerm A] connect $input
+    [$inst findITerm Y] connect $output
+    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    $inst setPlacementStatus PLACED
+    return $output
+}
+
+# Build the trunk
+# The clock drops down the channel between the second and third columns to a root at the spine's north edge.
+# Two halves feed two branch points, each midway between a pair of columns, and these feed the four column
+# taps, so every tap sits at the end of the same three spans of wire.
+set trunk_y [expr {$spine_middle + 4000}]
+set root [trunk_buffer clk_trunk_root $entry_x [expr {$spine_high - 2000}] $clock_net]
+set taps {}
+foreach {side first second} {west 0 1 east 2 3} {
+    set branch_x [expr {([dict get $column_x $first] + [dict get $column_x $second]) / 2}]
+    set half [trunk_buffer clk_trunk_$side [expr {($entry_x + $branch_x) / 2}] $trunk_y $root]
+    set branch [trunk_buffer clk_trunk_${side}_branch $branch_x $trunk_y $half]
+    foreach column [list $first $second] {
+        dict set taps $column [trunk_buffer clk_tap_$column [dict get $column_x $column] $spine_middle $branch]
+    }
+}
+
+# Move every other sink of the clock to the tap of its column
+# Registers go on the tap itself. The clock gates of a column go on a gate branch of their own, a buffer beside
+# the tap, so that a gated register sees the gate and its own subtree where an ungated one sees the tap's tree.
+proc nearest_column {inst} {
+    global column_x
+    lassign [$inst getLocation] x y
+    set nearest 0
+    dict for {column tap_x} $column_x {
+        if {abs($x - $tap_x) < abs($x - [dict get $column_x $nearest])} {
+            set nearest $column
+        }
+    }
+    return $nearest
+}
+# The gate buffers join their taps once the trees are built, so that the tree builder does not take them for
+# sinks of the register branch.
+set gate_nets {}
+dict for {column tap} $taps {
+    set net [trunk_buffer clk_gates_$column [dict get $column_x $column] [expr {$spine_middle - 4000}] $tap]
+    [[$block findInst clk_gates_$column] findITerm A] disconnect
+    dict set gate_nets $column $net
+}
+foreach iterm [$clock_net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match clk_trunk_* [$inst getName]]} continue
+    set column [nearest_column $inst]
+    $iterm disconnect
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        $iterm connect [dict get $gate_nets $column]
+    } else {
+        $iterm connect [dict get $taps $column]
+    }
+}
+
+# Build the subtrees below the taps, the gate branches, the clock gates and reg_clk
+# Gated nets get a tree only if listed. The skew limit is the top's share between its registers and the slices.
+set tree_nets [lmap net [concat [dict values $taps] [dict values $gate_nets]] { $net getName }]
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+    }
+}
+lappend tree_nets [[[$block findBTerm reg_clk] getNet] getName]
+clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_L -max_skew 30 \
     -sink_clustering_size 24 -sink_clustering_max_diameter 30
+
+# Hang the slice clock pins and the gate buffers on their column's tap
+dict for {column pins} $slice_pins {
+    foreach pin $pins {
+        $pin connect [dict get $taps $column]
+    }
+    [[$block findInst clk_gates_$column] findITerm A] connect [dict get $taps $column]
+}
+foreach inst [$block getInsts] {
+    if {[string match clk_trunk_* [$inst getName]] || [string match clk_tap_* [$inst getName]]
+        || [string match clk_gates_* [$inst getName]]} {
+        set_dont_touch [get_cells [$inst getName]]
+    }
+}
+detailed_placement
+global_connect
+
+# Read the slices' own insertion delay from their views, at each corner
+set slice_insertion {}
+foreach scene $corners {
+    set record [open $slice_views/ptw_slice_clock_[dict get $corner_views $scene].txt]
+    regexp {mean ([-0-9.]+)} [read $record] -> mean
+    close $record
+    dict set slice_insertion $scene $mean
+}
+puts "clock: slice insertion delay [join [lmap {scene mean} $slice_insertion { format "%s %.1f ps" $scene $mean }] {, }]"
+
+# Time the tree as built
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Arrival of a column's slice registers at a corner: the slice pins' mean arrival and the insertion delay
+proc slice_target {column scene} {
+    global slice_pins slice_insertion corners
+    set scene_option [expr {[llength $corners] > 1 ? [list -scene $scene] : {}}]
+    set total 0.0
+    foreach pin [dict get $slice_pins $column] {
+        set name [[$pin getInst] getName]/clk
+        with_output_to_variable text { report_arrival {*}$scene_option -digits 2 [get_pins $name] }
+        regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late
+        set total [expr {$total + ($early + $late) / 2.0}]
+    }
+    return [expr {$total / [llength [dict get $slice_pins $column]] + [dict get $slice_insertion $scene]}]
+}
+
+# The branch of a net: the clock gate above it, or the column's register branch
+proc branch_of {net} {
+    global branch_cache gate_column
+    set key [$net getName]
+    if {[info exists branch_cache($key)]} {
+        return $branch_cache($key)
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq "" || [string match clk_tap_* [$driver getName]] || [string match clk_delay_* [$driver getName]]} {
+        set branch registers
+    } elseif {[string match ICG* [[$driver getMaster] getName]]} {
+        set branch [$driver getName]
+    } else {
+        set branch [branch_of [[$driver findITerm A] getNet]]
+    }
+    set branch_cache($key) $branch
+    return $branch
+}
+
+# Mean arrival at the slow corner of each branch's registers, by column, and of each leaf net's
+proc branch_means {} {
+    global block
+    set sums {}
+    set leaves {}
+    dict for {name arrival} [register_arrivals [get_clocks clk] SS] {
+        set inst [$block findInst [get_full_name [get_cells -of_objects [get_pins $name]]]]
+        set net [[$inst findITerm CLK] getNet]
+        set key [list [nearest_column $inst] [branch_of $net]]
+        dict lappend sums $key $arrival
+        dict lappend leaves [$net getName] $arrival
+    }
+    set mean {apply {{values} { expr {[tcl::mathop::+ {*}$values] / [llength $values]} }}}
+    return [list [dict map {key values} $sums { {*}$mean $values }] [dict map {key values} $leaves { {*}$mean $values }]]
+}
+
+# Put buffers in front of some loads, one for each step of delay that they lack, beside the first of them or
+# at a given place
+proc pad_loads {master pins name gap {location {}}} {
+    global block pad_step
+    set count [expr {max(1, min(3, int($gap / $pad_step)))}]
+    if {![llength $location]} {
+        set first [$block findInst [get_full_name [get_cells -of_objects [lindex $pins 0]]]]
+        lassign [$first getLocation] x y
+        set location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+    }
+    for {set step 0} {$step < $count} {incr step} {
+        insert_buffer -buffer_cell $master -load_pins $pins -buffer_name $name -net_name ${name}_net \
+            -location $location
+    }
+    return $count
+}
+
+# Balance the branches of each column
+# The aim is the latest branch as first built, and it stays put. Each round delays what arrives early against
+# it: a column's register branch gets buffers between its tap and its subtree, a clock gate at its output, and
+# the slices in front of their clock pins, midway between the two. Branches within the allowance are left alone.
+set allowance 15.0
+set pad_step 20.0
+lassign [branch_means] means leaf_means
+set slice_targets [dict map {column pins} $slice_pins { slice_target $column SS }]
+set aim [tcl::mathfunc::max {*}[dict values $means] {*}[dict values $slice_targets]]
+for {set round 1} {$round <= 10} {incr round} {
+    array unset branch_cache
+    lassign [branch_means] means leaf_means
+    set slice_targets [dict map {column pins} $slice_pins { slice_target $column SS }]
+    set padded 0
+    dict for {key mean} $means {
+        lassign $key column branch
+        set gap [expr {$aim - $mean}]
+        if {$gap <= $allowance} continue
+        if {$branch eq "registers"} {
+            set tap [dict get $taps $column]
+            set loads {}
+            foreach iterm [$tap getITerms] {
+                set master [[$iterm getInst] getMaster]
+                set name [[$iterm getInst] getName]
+                if {[$iterm isOutputSignal] || [$master getName] eq "ptw_slice"
+                    || [string match clk_gates_* $name] || [string match clk_slice_pad* $name]} continue
+                lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            }
+            incr padded [pad_loads $delay_master $loads clk_delay_$column $gap]
+        } else {
+            set gate [$block findInst $branch]
+            set loads [lmap iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+                if {[$iterm isOutputSignal]} continue
+                get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+            }]
+            incr padded [pad_loads $delay_master $loads clk_gate_pad $gap]
+        }
+    }
+    dict for {column pins} $slice_pins {
+        set gap [expr {$aim - [dict get $slice_targets $column]}]
+        if {$gap <= $allowance} continue
+        set middle [list [expr {[dict get $column_x $column] / 1000.0}] [expr {$spine_middle / 1000.0}]]
+        incr padded [pad_loads $delay_master [lmap pin $pins { get_pins [[$pin getInst] getName]/clk }] \
+            clk_slice_pad_$column $gap $middle]
+    }
+    puts [format "clock: round %d, aim %.1f ps, %d delay buffers" $round $aim $padded]
+    if {!$padded} break
+    detailed_placement
+    estimate_parasitics -placement
+}
+
+# Pad early leaves
+# A leaf net whose registers still arrive ahead of the aim by more than the allowance gets buffers in front of
+# its registers.
+if {![info exists pad_rounds]} {
+    set pad_rounds 3
+}
+for {set round 1} {$round <= $pad_rounds} {incr round} {
+    array unset branch_cache
+    lassign [branch_means] means leaf_means
+    set padded 0
+    dict for {net mean} $leaf_means {
+        if {$aim - $mean <= $allowance} continue
+        set leaf [$block findNet $net]
+        if {$leaf eq "NULL"} continue
+        set loads {}
+        foreach iterm [$leaf getITerms] {
+            if {[$iterm isOutputSignal] || ![string match SDFH* [[[$iterm getInst] getMaster] getName]]} continue
+            lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        }
+        incr padded [pad_loads $pad_master $loads clk_pad [expr {$aim - $mean}]]
+    }
+    puts "clock: round $round, $padded leaf buffers"
+    if {!$padded} break
+    detailed_placement
+    estimate_parasitics -placement
+}
+global_connect
+
+# Report the split at each corner
+foreach scene $corners {
+    set arrivals [register_arrivals [get_clocks clk] $scene]
+    lassign [arrival_range $arrivals] low high mean
+    set targets [lmap column [dict keys $slice_pins] { slice_target $column $scene }]
+    puts [format "clock: %s top registers %.1f to %.1f ps, mean %.1f, slice registers %.1f to %.1f ps" \
+        $scene $low $high $mean [tcl::mathfunc::min {*}$targets] [tcl::mathfunc::max {*}$targets]]
+}

@@ -28,5 +28,19 @@ set group_gap 1.5
 # Placement
 set place_density 0.62
 
+# Repair margins in ps
+# Hold keeps 5 ps over the uncertainty, which flat timing across the hierarchy takes back.
+set setup_margin 10
+set hold_margin 5
+
+# Global routing keeps this share of each layer's tracks free
+# M6 keeps none, because its supply straps already take a quarter of its tracks, and it is the one layer that
+# carries wires across the predictor SRAM, which blocks M1 to M4.
+set routing_adjustments {M2-M5 0.25 M6 0}
+
+# Overflow that detailed routing may take on, in gcell edges
+# The last few edges over the predictor exceed only the reserve of M2 to M5, not the tracks.
+set overflow_allowance 10
+
 # Scan chains run in serpentine bands of this height
 set scan_band 10.0

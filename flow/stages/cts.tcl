@@ -1,5 +1,7 @@
 # Clock tree stage
 
+# Hold is repaired at the slow and the fast corner together.
+set corners {SS FF}
 source $::env(FLOW_ROOT)/flow/common/session.tcl
 source $flow_root/flow/common/libraries.tcl
 
@@ -21,8 +23,8 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Repair setup, then hold with a margin for the flat timing across the hierarchy
-repair_timing -setup
-repair_timing -hold -hold_margin 10
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_connect
 
@@ -32,7 +34,7 @@ write_def $build/cts.def
 # Check the tree and the placement
 check_placement -verbose
 check_supplies
-check_constraints $build/cts_setup.rpt
-report_clock_skew
+check_constraints $build/cts_check.rpt
 source $flow_root/flow/common/reports.tcl
 report_stage cts
+report_clock_spread cts

@@ -21,9 +21,10 @@ global_placement -timing_driven -incremental -density $place_density
 write_db $build/global_place.odb
 write_def $build/global_place.def
 
-# Repair slew, load and the scan enable's fan-out
+# Buffer the ports, then repair slew, load and the scan enable's fan-out
+buffer_ports
 estimate_parasitics -placement
-repair_design -case_ports
+tool_repair_design
 
 # Repair setup against ideal clocks
 # Hold waits for the clock tree.

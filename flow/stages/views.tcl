@@ -4,8 +4,9 @@
 set corner $::env(CORNER)
 source $::env(FLOW_ROOT)/flow/common/session.tcl
 source $flow_root/flow/common/libraries.tcl
-read_db $build/place.odb
+read_db $build/final/$design.odb
 file mkdir $build/views
+set view [dict get $corner_views $corner]
 
 # Read the constraints without the port drivers
 # The timing model would count the driving cell into every arc, so the view is written without it.
@@ -16,11 +17,26 @@ set sdc_file $build/views/${design}_views.sdc
 set target [open $sdc_file w]
 puts $target [join $kept \n]
 close $target
+set clock_tree_built 1
 source $flow_root/flow/common/constraints.tcl
-source $flow_root/flow/common/rc.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef $build/final/$design.spef
 
-write_timing_model -library_name ${design}_$corner -cell_name $design $build/views/${design}_$corner.lib
+# Write the timing model of this corner
+write_timing_model -library_name ${design}_$view -cell_name $design $build/views/${design}_$view.lib
+
+# Record the insertion delay at the registers, which the top's tree balances against
+source $flow_root/flow/common/clock.tcl
+set arrivals [register_arrivals [get_clocks clk] $corner]
+lassign [arrival_range $arrivals] low high mean
+set record [open $build/views/${design}_clock_$view.txt w]
+puts $record [format "registers %d\nlowest %.1f\nhighest %.1f\nmean %.1f" [dict size $arrivals] $low $high $mean]
+close $record
+puts [exec cat $build/views/${design}_clock_$view.txt]
+
+# Write the abstract once
+# Its obstructions follow the routed shapes, grown to merge. Blocking each used layer over the whole block
+# also covers the pins on its edge, which the top's router then can't reach.
 if {$corner eq "SS"} {
-    write_abstract_lef -bloat_occupied_layers $build/views/$design.lef
+    write_abstract_lef $build/views/$design.lef
 }
