@@ -93,6 +93,8 @@ module ptw
   logic [7:0] fill_valid;
   logic [3:0] fill_tag;
   logic [511:0] fill_data;
+  logic [3:0] argument_tag;
+  logic [511:0] argument_data;
   logic [7:0] slice_rdreq_valid;
   logic [7:0] slice_rdreq_ready;
   logic [7:0][LINE_W-1:0] slice_rdreq_addr;
@@ -220,6 +222,7 @@ module ptw
   ptw_read_return u_read_return (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .scoreboard_clear(scoreboard_clear),
     .draining(draining),
     .rddata_valid(rddata_valid),
@@ -231,6 +234,8 @@ module ptw
     .fill_tag(fill_tag),
     .fill_data(fill_data),
     .argument_valid(argument_valid),
+    .argument_tag(argument_tag),
+    .argument_data(argument_data),
     .read_pending(read_pending)
   );
 
@@ -242,8 +247,8 @@ module ptw
     .rst_n(core_rst_n),
     .scan_en(scan_en),
     .argument_valid(argument_valid),
-    .argument_line(fill_tag),
-    .argument_data(fill_data),
+    .argument_line(argument_tag),
+    .argument_data(argument_data),
     .batch_id(batch_id),
     .walk_count_m1(walk_count_m1),
     .walk_ready(walk_ready),
