@@ -1,0 +1,1408 @@
+// Page-table walk accelerator testbench
+
+module ptw_tb;
+
+  import ptw_tb_pkg::*;
+
+  localparam int SCAN_CHAINS = ptw_pkg::SCAN_CHAINS;
+  // Cycles from rst_n at the pin to quiet ports: two synchronizer flops, the registered
+  // reset to the slices, the port register and one cycle of margin
+  localparam int RESET_LAG = 6;
+
+  // Tasks change inputs 100 ps after an edge. Driven at the edge itself, from a task, they
+  // race the design's flops in some simulators.
+  localparam realtime DRIVE_DELAY = 0.1;
+
+  // Ports of the block
+  logic clk = 0;
+  logic reg_clk = 0;
+  logic rst_n = 0;
+  logic reg_rst_n = 0;
+  logic cmd_valid = 0;
+  logic cmd_ready;
+  logic [127:0] cmd_data = '0;
+  logic cpl_valid;
+  logic cpl_ready = 0;
+  logic [63:0] cpl_data;
+  logic rdreq_valid;
+  logic rdreq_ready;
+  logic [33:0] rdreq_addr;
+  logic [7:0] rdreq_tag;
+  logic rddata_valid;
+  logic [7:0] rddata_tag;
+  logic [511:0] rddata_data;
+  logic wr_valid;
+  logic wr_ready;
+  logic [33:0] wr_addr;
+  logic [63:0] wr_mask;
+  logic [511:0] wr_data;
+  logic [543:0] bank_state;
+  logic bi_req_valid;
+  logic bi_req_ready;
+  logic [33:0] bi_req_addr;
+  logic [4:0] bi_req_tag;
+  logic bi_rsp_valid;
+  logic [4:0] bi_rsp_tag;
+  logic reg_req = 0;
+  logic reg_ack;
+  logic reg_write = 0;
+  logic [15:0] reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  logic [31:0] reg_rdata;
+  logic scan_en = 0;
+  logic test_mode = 0;
+  logic [SCAN_CHAINS-1:0] scan_in = '0;
+  logic [SCAN_CHAINS-1:0] scan_out;
+
+  ptw dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .reg_clk(reg_clk),
+    .reg_rst_n(reg_rst_n),
+    .rddata_valid(rddata_valid),
+    .rddata_tag(rddata_tag),
+    .rddata_data(rddata_data),
+    .wr_valid(wr_valid),
+    .wr_ready(wr_ready),
+    .wr_addr(wr_addr),
+    .wr_mask(wr_mask),
+    .wr_data(wr_data),
+    .bank_state(bank_state),
+    .rdreq_valid(rdreq_valid),
+    .rdreq_ready(rdreq_ready),
+    .rdreq_addr(rdreq_addr),
+    .rdreq_tag(rdreq_tag),
+    .bi_req_valid(bi_req_valid),
+    .bi_req_ready(bi_req_ready),
+    .bi_req_addr(bi_req_addr),
+    .bi_req_tag(bi_req_tag),
+    .bi_rsp_valid(bi_rsp_valid),
+    .bi_rsp_tag(bi_rsp_tag),
+    .cmd_valid(cmd_valid),
+    .cmd_ready(cmd_ready),
+    .cmd_data(cmd_data),
+    .cpl_valid(cpl_valid),
+    .cpl_ready(cpl_ready),
+    .cpl_data(cpl_data),
+    .reg_req(reg_req),
+    .reg_ack(reg_ack),
+    .reg_write(reg_write),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_rdata(reg_rdata),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .scan_en(scan_en),
+    .test_mode(test_mode)
+  );
+
+  ptw_tb_channel u_channel (
+    .clk(clk),
+    .rdreq_valid(rdreq_valid),
+    .rdreq_ready(rdreq_ready),
+    .rdreq_addr(rdreq_addr),
+    .rdreq_tag(rdreq_tag),
+    .rddata_valid(rddata_valid),
+    .rddata_tag(rddata_tag),
+    .rddata_data(rddata_data),
+    .wr_valid(wr_valid),
+    .wr_ready(wr_ready),
+    .wr_addr(wr_addr),
+    .wr_mask(wr_mask),
+    .wr_data(wr_data),
+    .bank_state(bank_state)
+  );
+
+  ptw_tb_host u_host (
+    .clk(clk),
+    .bi_req_valid(bi_req_valid),
+    .bi_req_ready(bi_req_ready),
+    .bi_req_addr(bi_req_addr),
+    .bi_req_tag(bi_req_tag),
+    .bi_rsp_valid(bi_rsp_valid),
+    .bi_rsp_tag(bi_rsp_tag)
+  );
+
+  // Clocks
+  real clk_half = 0.625;
+
+  initial begin
+    real period;
+    if ($value$plusargs("period_ns=%f", period)) begin
+      clk_half = period / 2.0;
+    end
+    forever #(clk_half) clk = ~clk;
+  end
+
+  // Start reg_clk off the clk grid so the two domains slide past each other
+  initial begin
+    #3.1;
+    forever #5.0 reg_clk = ~reg_clk;
+  end
+
+  // Watchdog
+  longint max_cycles = 200000;
+  longint last_progress = 0;
+
+  // Completion port back-pressure
+  always @(posedge clk) begin
+    cpl_ready <= !chance(completion_stall_percent);
+  end
+
+  // Monitor state
+  int reset_low = 0;
+  int since_reset = 0;
+  bit reset_acted = 0;
+  bit drain_armed = 0;
+  longint abort_due = -1;
+  bit invalidate_owed_start = 0;
+  int reset_sequence = 0;
+  logic previous_rdreq_valid = 0;
+  logic previous_rdreq_ready = 0;
+  logic [41:0] previous_rdreq = '0;
+  logic previous_wr_valid = 0;
+  logic previous_wr_ready = 0;
+  logic [609:0] previous_wr = '0;
+  logic previous_bi_valid = 0;
+  logic previous_bi_ready = 0;
+  logic [38:0] previous_bi = '0;
+  logic previous_cpl_valid = 0;
+  logic previous_cpl_ready = 0;
+  logic [63:0] previous_cpl = '0;
+
+  // Reads and invalidates outstanding at the ports
+  bit read_open [256];
+  logic [33:0] read_line [256];
+  int read_batch [256];
+  bit read_old [256];
+  bit invalidate_open [32];
+  logic [33:0] invalidate_line [32];
+  bit invalidate_old [32];
+  int line_reads_open [longint unsigned];
+  longint line_read_accepted [longint unsigned];
+  int foreign_reads = 0;
+  int window_reads = 0;
+
+  // Writes and invalidates per line, for the write, invalidate, completion order
+  int line_writes [longint unsigned];
+  int line_invalidates [longint unsigned];
+  int line_owed [longint unsigned];
+  typedef struct {
+    logic [33:0] line;
+    logic [4:0] tag;
+    longint issued;
+    longint answered;
+    bit used;
+    bit exempt;
+  } invalidate_t;
+  invalidate_t invalidate_log [$];
+
+  // Counters for the report
+  int records_seen = 0;
+  int error_records_seen = 0;
+  int writes_seen = 0;
+  int warm_worst = -1;
+
+  function automatic int old_outstanding();
+    int count = 0;
+    for (int tag = 0; tag < 256; tag++) begin
+      count += read_open[tag] && read_old[tag];
+    end
+    for (int tag = 0; tag < 32; tag++) begin
+      count += invalidate_open[tag] && invalidate_old[tag];
+    end
+    foreach (line_owed[line]) begin
+      count += line_owed[line];
+    end
+    return count;
+  endfunction
+
+  // Drop every live batch when rst_n has reached the logic
+  function automatic void abort_batches();
+    for (int id = 0; id < BATCHES; id++) begin
+      if (batch_live[id] && batch_sequence[id] < reset_sequence) begin
+        batch_live[id] = 0;
+        live_batches--;
+        $display("cycle %0d: batch %0d dropped by rst_n (%0d of %0d records)", now, id, batch_records[id],
+                 batch_walks[id]);
+      end
+    end
+    foreach (line_writes[line]) begin
+      int owed;
+      owed = line_writes[line] - (line_invalidates.exists(line) ? line_invalidates[line] : 0);
+      if (owed > 0) begin
+        line_owed[line] = owed;
+      end
+    end
+    foreach (invalidate_log[i]) begin
+      invalidate_log[i].exempt = 1;
+    end
+  endfunction
+
+  // Find the walk that a leaf write belongs to
+  function automatic bit match_write(logic [36:0] slot_word, logic [63:0] value, output int found_id,
+                                     output int found_walk);
+    for (int id = 0; id < BATCHES; id++) begin
+      if (batch_live[id]) begin
+        for (int walk = 0; walk < batch_walks[id]; walk++) begin
+          if (!walk_written[id][walk] && !walk_recorded[id][walk] && walk_argument[id][walk].tombstone == value) begin
+            for (int c = 0; c < walk_choices[id][walk]; c++) begin
+              if (walk_choice[id][walk][c].write && walk_choice[id][walk][c].slot_word == slot_word) begin
+                found_id = id;
+                found_walk = walk;
+                return 1;
+              end
+            end
+          end
+        end
+      end
+    end
+    return 0;
+  endfunction
+
+  // Check one completion record
+  function automatic void check_record(logic [63:0] record);
+    int id = int'(record[7:0]);
+    int walk = int'(record[12:8]);
+    outcome_t seen = '0;
+    bit matched = 0;
+    seen.status = record[15:13];
+    seen.level = record[18:16];
+    seen.line = record[53:20];
+    seen.slot = record[56:54];
+    records_seen++;
+    error_records_seen += record[15:13] != STATUS_DONE;
+    if (record[63:57] != 0) begin
+      fail($sformatf("record %h: bits 63:57 not zero", record));
+    end
+    if (!batch_live[id]) begin
+      fail($sformatf("record %h for batch %0d, which is not in flight", record, id));
+      return;
+    end
+    if (walk >= batch_walks[id]) begin
+      fail($sformatf("record %h: walk %0d beyond the batch's %0d walks", record, walk, batch_walks[id]));
+      return;
+    end
+    if (walk_recorded[id][walk]) begin
+      fail($sformatf("second record for batch %0d walk %0d", id, walk));
+      return;
+    end
+    walk_recorded[id][walk] = 1;
+    for (int c = 0; c < walk_choices[id][walk]; c++) begin
+      outcome_t expected = walk_choice[id][walk][c];
+      if (expected.status == seen.status && expected.level == seen.level && expected.line == seen.line &&
+          expected.slot == seen.slot) begin
+        matched = 1;
+      end
+    end
+    if (!matched) begin
+      fail($sformatf("batch %0d walk %0d: record %s, expected %s", id, walk, outcome_text(seen),
+                     outcome_text(walk_choice[id][walk][0])));
+    end
+    if (seen.status == STATUS_DONE) begin
+      int best = -1;
+      if (!walk_written[id][walk]) begin
+        fail($sformatf("batch %0d walk %0d: DONE record before its leaf write", id, walk));
+      end
+      foreach (invalidate_log[i]) begin
+        if (!invalidate_log[i].used && !invalidate_log[i].exempt && invalidate_log[i].line == seen.line &&
+            invalidate_log[i].issued > walk_write_cycle[id][walk] && invalidate_log[i].answered >= 0 &&
+            invalidate_log[i].answered < longint'(now)) begin
+          if (best < 0 || invalidate_log[i].issued < invalidate_log[best].issued) begin
+            best = i;
+          end
+        end
+      end
+      if (best < 0) begin
+        fail($sformatf("batch %0d walk %0d: DONE record for line %h without an answered invalidate after its write",
+                       id, walk, seen.line));
+      end else begin
+        invalidate_log[best].used = 1;
+      end
+    end else if (walk_written[id][walk]) begin
+      fail($sformatf("batch %0d walk %0d: status %0d after a leaf write", id, walk, seen.status));
+    end
+    batch_records[id]++;
+    if (record[19] != (batch_records[id] == batch_walks[id])) begin
+      fail($sformatf("batch %0d walk %0d: last = %0d on record %0d of %0d", id, walk, record[19],
+                     batch_records[id], batch_walks[id]));
+    end
+    if (batch_records[id] == batch_walks[id]) begin
+      batch_live[id] = 0;
+      live_batches--;
+      if (batch_measure[id] && (batch_last_argument[id] < 0 || batch_last_write[id] < 0)) begin
+        fail($sformatf("warm batch %0d not measured: argument line or leaf write not seen", id));
+      end else if (batch_measure[id]) begin
+        int cycles;
+        cycles = int'(batch_last_write[id] - batch_last_argument[id]);
+        $display("cycle %0d: warm batch %0d, %0d cycles from last argument line to last leaf write", now, id,
+                 cycles);
+        if (cycles > warm_worst) begin
+          warm_worst = cycles;
+        end
+      end
+    end
+  endfunction
+
+  // Port monitor and checker, once a cycle
+  function automatic void monitor_cycle();
+    now++;
+
+    // Track the reset
+    if (!rst_n) begin
+      reset_low++;
+      since_reset = 0;
+    end else begin
+      reset_low = 0;
+      since_reset++;
+    end
+    if (reset_low == 1) begin
+      drain_armed = 0;
+      abort_due = longint'(now) + RESET_LAG - 1;
+      reset_sequence = sequence_next;
+      for (int tag = 0; tag < 256; tag++) begin
+        read_old[tag] = read_open[tag];
+      end
+      for (int tag = 0; tag < 32; tag++) begin
+        invalidate_old[tag] = invalidate_open[tag];
+      end
+    end
+    if (longint'(now) == abort_due) begin
+      reset_acted = 1;
+      drain_armed = 1;
+      abort_batches();
+    end
+
+    // Nothing is transferred while the logic is in reset
+    if (reset_low >= RESET_LAG) begin
+      if (cmd_ready !== 0 || rdreq_valid !== 0 || wr_valid !== 0 || bi_req_valid !== 0 || cpl_valid !== 0) begin
+        fail($sformatf("port active in reset: cmd_ready %b rdreq_valid %b wr_valid %b bi_req_valid %b cpl_valid %b",
+                       cmd_ready, rdreq_valid, wr_valid, bi_req_valid, cpl_valid));
+      end
+    end
+
+    // No unknown control output once reset has acted
+    if (reset_acted) begin
+      if ($isunknown({cmd_ready, rdreq_valid, wr_valid, bi_req_valid, cpl_valid})) begin
+        fail($sformatf("unknown control output: cmd_ready %b rdreq_valid %b wr_valid %b bi_req_valid %b cpl_valid %b",
+                       cmd_ready, rdreq_valid, wr_valid, bi_req_valid, cpl_valid));
+      end
+      if (rdreq_valid === 1 && $isunknown({rdreq_addr, rdreq_tag})) begin
+        fail("unknown read request payload");
+      end
+      if (wr_valid === 1 && $isunknown({wr_addr, wr_mask, wr_data})) begin
+        fail("unknown write payload");
+      end
+      if (bi_req_valid === 1 && $isunknown({bi_req_addr, bi_req_tag})) begin
+        fail("unknown invalidate payload");
+      end
+      if (cpl_valid === 1 && $isunknown(cpl_data)) begin
+        fail("unknown completion payload");
+      end
+    end
+
+    // Valid holds with a stable payload until ready
+    if (since_reset > RESET_LAG) begin
+      if (previous_rdreq_valid && !previous_rdreq_ready &&
+          (!rdreq_valid || previous_rdreq != {rdreq_addr, rdreq_tag})) begin
+        fail("rdreq dropped or changed before rdreq_ready");
+      end
+      if (previous_wr_valid && !previous_wr_ready && (!wr_valid || previous_wr != {wr_addr, wr_mask, wr_data})) begin
+        fail("wr dropped or changed before wr_ready");
+      end
+      if (previous_bi_valid && !previous_bi_ready && (!bi_req_valid || previous_bi != {bi_req_addr, bi_req_tag})) begin
+        fail("bi_req dropped or changed before bi_req_ready");
+      end
+      if (previous_cpl_valid && !previous_cpl_ready && (!cpl_valid || previous_cpl != cpl_data)) begin
+        fail("cpl dropped or changed before cpl_ready");
+      end
+    end
+
+    // Commands wait until every tag issued before rst_n has been answered
+    if (drain_armed && cmd_ready === 1 && old_outstanding() > 0) begin
+      fail($sformatf("cmd_ready high with %0d tags from before rst_n still outstanding", old_outstanding()));
+    end
+
+    // A back-invalidate starts only after a write of its line was accepted
+    if (bi_req_valid === 1 && !(previous_bi_valid && !previous_bi_ready)) begin
+      longint unsigned line = longint'(bi_req_addr);
+      int written = line_writes.exists(line) ? line_writes[line] : 0;
+      int invalidated = line_invalidates.exists(line) ? line_invalidates[line] : 0;
+      if (invalidated >= written) begin
+        fail($sformatf("back-invalidate of line %h without a write waiting for one", bi_req_addr));
+      end
+    end
+
+    // Read requests
+    if (rdreq_valid === 1 && rdreq_ready === 1) begin
+      longint unsigned line = longint'(rdreq_addr);
+      last_progress = longint'(now);
+      if (read_open[rdreq_tag]) begin
+        fail($sformatf("read tag %h reused while outstanding (line %h)", rdreq_tag, rdreq_addr));
+      end
+      read_open[rdreq_tag] = 1;
+      read_old[rdreq_tag] = !rst_n;
+      read_line[rdreq_tag] = rdreq_addr;
+      read_batch[rdreq_tag] = -1;
+      line_reads_open[line] = (line_reads_open.exists(line) ? line_reads_open[line] : 0) + 1;
+      line_read_accepted[line] = longint'(now);
+      if ((line >> 0) >= config_window) begin
+        window_reads++;
+      end
+      if (rdreq_tag[7]) begin
+        int fetching = -1;
+        int oldest = -1;
+        for (int id = 0; id < BATCHES; id++) begin
+          if (batch_live[id] && batch_fetched[id] != (16'hFFFF >> (16 - (batch_walks[id] + 1) / 2))) begin
+            if (oldest < 0 || batch_sequence[id] < oldest) begin
+              oldest = batch_sequence[id];
+              fetching = id;
+            end
+          end
+        end
+        if (rdreq_tag[6:4] != 0) begin
+          fail($sformatf("argument read tag %h has bits 6:4 set", rdreq_tag));
+        end
+        if (fetching < 0) begin
+          fail($sformatf("argument read of line %h with no batch fetching", rdreq_addr));
+        end else if (rdreq_addr != batch_first_line[fetching] + rdreq_tag[3:0] ||
+                     int'(rdreq_tag[3:0]) >= (batch_walks[fetching] + 1) / 2 ||
+                     batch_fetched[fetching][rdreq_tag[3:0]]) begin
+          fail($sformatf("argument read of line %h tag %h; batch %0d starts at %h with %0d lines, fetched %b",
+                         rdreq_addr, rdreq_tag, fetching, batch_first_line[fetching],
+                         (batch_walks[fetching] + 1) / 2, batch_fetched[fetching]));
+        end else begin
+          batch_fetched[fetching][rdreq_tag[3:0]] = 1;
+          read_batch[rdreq_tag] = fetching;
+        end
+      end else if (line_owner.exists(line) && !line_owner[line][rdreq_tag[6:4]]) begin
+        foreign_reads++;
+        fail($sformatf("slice %0d read line %h of a tree dealt to slices %b", rdreq_tag[6:4], rdreq_addr,
+                       line_owner[line]));
+      end
+    end
+
+    // Read data
+    if (rddata_valid === 1) begin
+      int id = read_batch[rddata_tag];
+      longint unsigned line = longint'(read_line[rddata_tag]);
+      last_progress = longint'(now);
+      if (!read_open[rddata_tag]) begin
+        fail($sformatf("channel model returned tag %h twice", rddata_tag));
+      end
+      read_open[rddata_tag] = 0;
+      read_old[rddata_tag] = 0;
+      if (line_reads_open.exists(line)) begin
+        line_reads_open[line]--;
+      end
+      if (id >= 0 && batch_live[id] && rddata_tag[7]) begin
+        batch_last_argument[id] = longint'(now);
+      end
+    end
+
+    // Leaf writes
+    if (wr_valid === 1 && wr_ready === 1) begin
+      int slot = -1;
+      int id;
+      int walk;
+      logic [511:0] outside = wr_data;
+      last_progress = longint'(now);
+      writes_seen++;
+      for (int s = 0; s < 8; s++) begin
+        if (wr_mask == (64'hFF << (8 * s))) begin
+          slot = s;
+        end
+      end
+      if (slot < 0) begin
+        fail($sformatf("write to line %h with mask %h, not one 8-byte slot", wr_addr, wr_mask));
+      end else begin
+        outside[64 * slot +: 64] = '0;
+        if (outside != 0) begin
+          fail($sformatf("write to line %h slot %0d has data outside its slot", wr_addr, slot));
+        end
+        if (match_write({wr_addr, slot[2:0]}, wr_data[64 * slot +: 64], id, walk)) begin
+          walk_written[id][walk] = 1;
+          walk_write_cycle[id][walk] = longint'(now);
+          batch_last_write[id] = longint'(now);
+          golden_write({wr_addr, slot[2:0], 3'b000}, wr_data[64 * slot +: 64]);
+        end else begin
+          fail($sformatf("write of %h to line %h slot %0d matches no walk in flight", wr_data[64 * slot +: 64],
+                         wr_addr, slot));
+        end
+      end
+      line_writes[longint'(wr_addr)] = (line_writes.exists(longint'(wr_addr)) ? line_writes[longint'(wr_addr)] : 0) + 1;
+    end
+
+    // Back-invalidates
+    if (bi_req_valid === 1 && bi_req_ready === 1) begin
+      invalidate_t entry;
+      longint unsigned line;
+      line = longint'(bi_req_addr);
+      line_invalidates[line] = (line_invalidates.exists(line) ? line_invalidates[line] : 0) + 1;
+      invalidate_owed_start = line_owed.exists(line) && line_owed[line] > 0;
+      if (invalidate_owed_start) begin
+        line_owed[line]--;
+        if (line_owed[line] == 0) begin
+          line_owed.delete(line);
+        end
+      end
+      last_progress = longint'(now);
+      entry.line = bi_req_addr;
+      entry.tag = bi_req_tag;
+      entry.issued = longint'(now);
+      entry.answered = -1;
+      entry.used = 0;
+      entry.exempt = invalidate_owed_start;
+      invalidate_log.push_back(entry);
+      invalidate_open[bi_req_tag] = 1;
+      invalidate_old[bi_req_tag] = !rst_n || invalidate_owed_start;
+      invalidate_line[bi_req_tag] = bi_req_addr;
+    end
+    if (bi_rsp_valid === 1) begin
+      last_progress = longint'(now);
+      invalidate_open[bi_rsp_tag] = 0;
+      invalidate_old[bi_rsp_tag] = 0;
+      foreach (invalidate_log[i]) begin
+        if (invalidate_log[i].tag == bi_rsp_tag && invalidate_log[i].answered < 0) begin
+          invalidate_log[i].answered = longint'(now);
+        end
+      end
+    end
+
+    // Completion records
+    if (cpl_valid === 1 && cpl_ready === 1) begin
+      last_progress = longint'(now);
+      check_record(cpl_data);
+    end
+
+    previous_rdreq_valid = rdreq_valid === 1;
+    previous_rdreq_ready = rdreq_ready === 1;
+    previous_rdreq = {rdreq_addr, rdreq_tag};
+    previous_wr_valid = wr_valid === 1;
+    previous_wr_ready = wr_ready === 1;
+    previous_wr = {wr_addr, wr_mask, wr_data};
+    previous_bi_valid = bi_req_valid === 1;
+    previous_bi_ready = bi_req_ready === 1;
+    previous_bi = {bi_req_addr, bi_req_tag};
+    previous_cpl_valid = cpl_valid === 1;
+    previous_cpl_ready = cpl_ready === 1;
+    previous_cpl = cpl_data;
+
+    // Watchdog
+    if (longint'(now) > max_cycles) begin
+      fail($sformatf("watchdog: %0d cycles", now));
+      finish_run();
+    end
+    if (live_batches > 0 && longint'(now) - last_progress > 3000) begin
+      fail($sformatf("no transfer for 3000 cycles with %0d batches in flight", live_batches));
+      finish_run();
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    monitor_cycle();
+  end
+
+  // Register port: nothing is acknowledged while its reset is in force
+  int reg_reset_low = 0;
+  bit reg_reset_acted = 0;
+
+  always @(posedge reg_clk) begin
+    if (!reg_rst_n) begin
+      reg_reset_low++;
+    end else begin
+      reg_reset_low = 0;
+    end
+    if (reg_reset_low >= RESET_LAG) begin
+      reg_reset_acted = 1;
+      if (reg_ack !== 0) begin
+        fail("reg_ack high while reg_rst_n is asserted");
+      end
+    end
+    if (reg_reset_acted && $isunknown(reg_ack)) begin
+      fail("reg_ack unknown after reset");
+    end
+  end
+
+  // Report and stop
+  function automatic void finish_run();
+    $display("records %0d (%0d not DONE), leaf writes %0d, reads %0d, row hits %0d, foreign reads %0d",
+             records_seen, error_records_seen, writes_seen, u_channel.reads, u_channel.row_hits, foreign_reads);
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", error_count);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endfunction
+
+  // Register access, four-phase
+  task automatic register_access(bit write, logic [15:0] address, logic [31:0] data, output logic [31:0] read_data);
+    int waited = 0;
+    #(DRIVE_DELAY);
+    reg_req = 1;
+    reg_write = write;
+    reg_addr = address;
+    reg_wdata = data;
+    @(posedge reg_clk);
+    while (reg_ack !== 1) begin
+      @(posedge reg_clk);
+      waited++;
+      if (waited > 200) begin
+        fail($sformatf("no reg_ack for address %h", address));
+        finish_run();
+      end
+    end
+    read_data = reg_rdata;
+    #(DRIVE_DELAY);
+    reg_req = 0;
+    @(posedge reg_clk);
+    while (reg_ack !== 0) begin
+      @(posedge reg_clk);
+    end
+  endtask
+
+  task automatic register_write(logic [15:0] address, logic [31:0] data);
+    logic [31:0] ignored;
+    register_access(1, address, data, ignored);
+  endtask
+
+  task automatic register_expect(logic [15:0] address, logic [31:0] expected, string name);
+    logic [31:0] value;
+    register_access(0, address, 0, value);
+    if (value !== expected) begin
+      fail($sformatf("register %s reads %h, expected %h", name, value, expected));
+    end
+  endtask
+
+  // Wait until the configuration has crossed to the clk domain
+  task automatic wait_config();
+    logic [31:0] status;
+    int polls = 0;
+    do begin
+      register_access(0, ADDRESS_STATUS, 0, status);
+      polls++;
+    end while (status[1] !== 0 && polls < 100);
+    if (status[1] !== 0) begin
+      fail("STATUS.config_pending stays set");
+    end
+  endtask
+
+  task automatic configure(longint unsigned base, longint unsigned window, int slot_offset, bit prefetch);
+    $display("cycle %0d: configure base %h window %h lines, slot offset %0d, prefetch %0d", now, base, window,
+             slot_offset, prefetch);
+    register_write(ADDRESS_BASE_LO, base[31:0]);
+    register_write(ADDRESS_BASE_HI, base[63:32]);
+    register_write(ADDRESS_WINDOW_LO, window[31:0]);
+    register_write(ADDRESS_WINDOW_HI, {30'd0, window[33:32]});
+    register_write(ADDRESS_SLOT_OFFSET, slot_offset);
+    register_write(ADDRESS_CONTROL, {16'd0, 8'h40, 6'd0, prefetch, 1'b1});
+    config_base = base;
+    config_window = window;
+    config_slot_offset = slot_offset;
+    config_prefetch = prefetch;
+    wait_config();
+  endtask
+
+  // Both resets together, as at power-up
+  task automatic reset_both();
+    rst_n = 0;
+    reg_rst_n = 0;
+    repeat (20) @(posedge reg_clk);
+    #(DRIVE_DELAY);
+    reg_rst_n = 1;
+    @(posedge clk);
+    #(DRIVE_DELAY);
+    rst_n = 1;
+    repeat (8) @(posedge reg_clk);
+  endtask
+
+  // Present a command and wait until it is taken
+  task automatic issue_batch(int walks, bit flush, bit measure, output int id);
+    host_write_back();
+    flush |= flush_needed;
+    flush_needed = 0;
+    id = prepare_batch(walks, measure);
+    batch_flush[id] = flush;
+    #(DRIVE_DELAY);
+    cmd_data = {79'd0, flush, id[7:0], 1'b0, 5'(walks - 1), batch_first_line[id][33:0]};
+    cmd_valid = 1;
+    @(posedge clk);
+    while (cmd_ready !== 1) begin
+      @(posedge clk);
+    end
+    #(DRIVE_DELAY);
+    cmd_valid = 0;
+  endtask
+
+  task automatic run_batch(int walks, bit flush);
+    int id;
+    issue_batch(walks, flush, 0, id);
+  endtask
+
+  // Wait until every batch has finished and every invalidate is answered, then check
+  task automatic wait_idle(bit reads_too);
+    longint start = longint'(now);
+    while (live_batches > 0 || host_outstanding > 0 || line_owed.size() > 0 || (reads_too && channel_outstanding > 0)) begin
+      @(posedge clk);
+    end
+    repeat (4) @(posedge clk);
+    foreach (invalidate_log[i]) begin
+      if (!invalidate_log[i].exempt && !invalidate_log[i].used) begin
+        fail($sformatf("back-invalidate of line %h (tag %0d) belongs to no DONE record", invalidate_log[i].line,
+                       invalidate_log[i].tag));
+      end
+    end
+    foreach (line_writes[line]) begin
+      if (line_writes[line] != (line_invalidates.exists(line) ? line_invalidates[line] : 0)) begin
+        fail($sformatf("line %h: %0d writes, %0d back-invalidates", line, line_writes[line],
+                       line_invalidates.exists(line) ? line_invalidates[line] : 0));
+      end
+    end
+    invalidate_log.delete();
+    line_writes.delete();
+    line_invalidates.delete();
+    void'(compare_memory());
+    $display("cycle %0d: idle after %0d cycles, %0d records so far, %0d errors", now, longint'(now) - start,
+             records_seen, error_count);
+  endtask
+
+  // Walk building
+  function automatic void add_walk(longint unsigned root_device, longint unsigned index, longint unsigned levels,
+                                   longint unsigned tombstone);
+    argument_t argument;
+    argument.root = root_device + config_base;
+    argument.index = index;
+    argument.levels = levels;
+    argument.tombstone = tombstone;
+    pending_walks.push_back(argument);
+  endfunction
+
+  function automatic longint unsigned random_index(int levels);
+    return random64() & ((64'd1 << (6 * levels)) - 1);
+  endfunction
+
+  // A tree with one page at a fresh index; returns the index
+  function automatic longint unsigned add_page(longint unsigned root_device, int levels);
+    longint unsigned index = random_index(levels);
+    insert(root_device, index, levels, new_page());
+    return index;
+  endfunction
+
+  // Device address of a slot
+  function automatic longint unsigned slot_address(longint unsigned node, longint unsigned digit);
+    return node + config_slot_offset + 8 * digit;
+  endfunction
+
+  function automatic longint unsigned digit_of(longint unsigned index, int levels, int level);
+    return (index >> (6 * (levels - 1 - level))) & 63;
+  endfunction
+
+  // Test: sustained back-to-back batches, cold then warm
+  task automatic test_workload();
+    longint unsigned roots [32];
+    longint unsigned indexes [32];
+    int id;
+    configure(KERNEL_BASE, 64'd1 << 30, 40, 1);
+    for (int walk = 0; walk < 32; walk++) begin
+      roots[walk] = new_root(walk % 8);
+      indexes[walk] = add_page(roots[walk], 4);
+    end
+    for (int batch = 0; batch < 6; batch++) begin
+      for (int walk = 0; walk < 32; walk++) begin
+        add_walk(roots[walk], indexes[walk], 4, tombstone_for(sequence_next, walk));
+      end
+      $display("cycle %0d: workload batch %0d (%s)", now, batch, batch == 0 ? "cold" : "warm");
+      issue_batch(32, batch == 0, batch > 0, id);
+    end
+    wait_idle(1);
+    if (warm_worst < 0) begin
+      fail("no warm batch was measured");
+    end else begin
+      $display("FIGURE warm_batch_cycles %0d", warm_worst);
+    end
+  endtask
+
+  // Test: rst_n alone with reads and back-invalidates outstanding
+  task automatic test_reset_clk();
+    longint unsigned roots [64];
+    longint unsigned indexes [64];
+    int id;
+    int waited = 0;
+    int writes_before;
+    configure(KERNEL_BASE, 64'd1 << 30, 40, 1);
+    read_slow_percent = 20;
+    for (int walk = 0; walk < 64; walk++) begin
+      roots[walk] = new_root(walk < 32 ? walk % 8 : (walk % 4));
+      indexes[walk] = add_page(roots[walk], 4);
+    end
+    for (int batch = 0; batch < 2; batch++) begin
+      for (int walk = 0; walk < 16; walk++) begin
+        add_walk(roots[16 * batch + walk], indexes[16 * batch + walk], 4, tombstone_for(sequence_next, walk));
+      end
+      issue_batch(16, batch == 0, 0, id);
+    end
+    while (!(channel_outstanding > 0 && host_outstanding > 0 && live_batches > 0) && waited < 5000) begin
+      @(posedge clk);
+      waited++;
+    end
+    $display("cycle %0d: rst_n asserted with %0d reads, %0d back-invalidates and %0d batches in flight", now,
+             channel_outstanding, host_outstanding, live_batches);
+    if (channel_outstanding == 0 || host_outstanding == 0) begin
+      fail("reset case not reached: no read or no back-invalidate outstanding");
+    end
+    #0.3;
+    rst_n = 0;
+    repeat (12) @(posedge clk);
+    for (int walk = 32; walk < 64; walk++) begin
+      add_walk(roots[walk], indexes[walk], 4, tombstone_for(sequence_next, walk - 32));
+    end
+    host_write_back();
+    flush_needed = 0;
+    id = prepare_batch(32, 0);
+    #(DRIVE_DELAY);
+    cmd_data = {79'd0, 1'b0, id[7:0], 1'b0, 5'd31, batch_first_line[id][33:0]};
+    cmd_valid = 1;
+    rst_n = 1;
+    $display("cycle %0d: rst_n released, command presented in the same cycle", now);
+    @(posedge clk);
+    while (cmd_ready !== 1) begin
+      @(posedge clk);
+    end
+    #(DRIVE_DELAY);
+    cmd_valid = 0;
+    $display("cycle %0d: command taken after rst_n", now);
+    wait_idle(1);
+    read_slow_percent = 0;
+    for (int walk = 0; walk < 32; walk++) begin
+      add_walk(roots[walk], indexes[walk], 4, tombstone_for(sequence_next, walk));
+    end
+    run_batch(32, 0);
+    wait_idle(1);
+
+    // A write accepted, its back-invalidate held back, then a four-cycle rst_n
+    invalidate_stall_percent = 100;
+    add_walk(roots[0], indexes[0], 4, tombstone_for(sequence_next, 0));
+    writes_before = writes_seen;
+    run_batch(1, 0);
+    waited = 0;
+    while (writes_seen == writes_before && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (writes_seen == writes_before) begin
+      fail("owed invalidate case not reached: no write accepted");
+    end
+    #0.3;
+    rst_n = 0;
+    $display("cycle %0d: rst_n asserted for four cycles with a back-invalidate owed", now);
+    repeat (4) @(posedge clk);
+    add_walk(roots[1], indexes[1], 4, tombstone_for(sequence_next, 0));
+    id = prepare_batch(1, 0);
+    #(DRIVE_DELAY);
+    cmd_data = {79'd0, 1'b0, id[7:0], 1'b0, 5'd0, batch_first_line[id][33:0]};
+    cmd_valid = 1;
+    rst_n = 1;
+    invalidate_stall_percent = 0;
+    @(posedge clk);
+    while (cmd_ready !== 1) begin
+      @(posedge clk);
+    end
+    #(DRIVE_DELAY);
+    cmd_valid = 0;
+    $display("cycle %0d: command taken after the owed back-invalidate", now);
+    wait_idle(1);
+  endtask
+
+  // Test: reg_rst_n alone in mid-traffic
+  task automatic test_reset_reg();
+    longint unsigned roots [32];
+    longint unsigned indexes [32];
+    logic [31:0] value;
+    int id;
+    int waited = 0;
+    configure(KERNEL_BASE, 64'd1 << 30, 40, 0);
+    for (int walk = 0; walk < 32; walk++) begin
+      roots[walk] = new_root(walk % 8);
+      indexes[walk] = add_page(roots[walk], 4);
+    end
+    config_reset_choices = 7;
+    for (int batch = 0; batch < 2; batch++) begin
+      for (int walk = 0; walk < 16; walk++) begin
+        add_walk(roots[16 * batch + walk], indexes[16 * batch + walk], 4, tombstone_for(sequence_next, walk));
+      end
+      issue_batch(16, batch == 0, 0, id);
+    end
+    while (records_seen < 4 && waited < 5000) begin
+      @(posedge clk);
+      waited++;
+    end
+    @(posedge reg_clk);
+    #2.7;
+    reg_rst_n = 0;
+    $display("cycle %0d: reg_rst_n asserted with %0d batches in flight", now, live_batches);
+    repeat (6) @(posedge reg_clk);
+    #(DRIVE_DELAY);
+    reg_rst_n = 1;
+    register_access(0, ADDRESS_BASE_LO, 0, value);
+    if (value !== 0) begin
+      fail($sformatf("BASE_LO reads %h after reg_rst_n, expected its reset value 0", value));
+    end
+    register_expect(ADDRESS_CONTROL, 32'h0000_4001, "CONTROL");
+    register_expect(ADDRESS_SLOT_OFFSET, 32'd40, "SLOT_OFFSET");
+    register_expect(ADDRESS_WINDOW_LO, 32'd0, "WINDOW_LO");
+    wait_idle(0);
+    config_reset_choices = 0;
+    configure(KERNEL_BASE, 64'd1 << 30, 40, 0);
+    for (int walk = 0; walk < 32; walk++) begin
+      add_walk(roots[walk], indexes[walk], 4, tombstone_for(sequence_next, walk));
+    end
+    run_batch(32, 0);
+    wait_idle(1);
+  endtask
+
+  // Test: walks that end in each error status
+  task automatic test_errors();
+    longint unsigned tree;
+    longint unsigned index;
+    longint unsigned node;
+    longint unsigned deep;
+    longint unsigned deep_index;
+    longint unsigned boundary;
+    logic [31:0] value;
+
+    // Check reset values and field masks
+    register_expect(ADDRESS_ID, 32'h5054_5701, "ID");
+    register_expect(ADDRESS_CONTROL, 32'h0000_4001, "CONTROL");
+    register_expect(ADDRESS_SLOT_OFFSET, 32'd40, "SLOT_OFFSET");
+    register_expect(ADDRESS_BASE_LO, 32'd0, "BASE_LO");
+    register_expect(ADDRESS_WINDOW_HI, 32'd0, "WINDOW_HI");
+    register_expect(ADDRESS_WALKS, 32'd0, "WALKS");
+    register_expect(ADDRESS_ERRORS, 32'd0, "ERRORS");
+    register_expect(16'h0007, 32'd0, "unused 0x0007");
+    register_write(16'h0007, 32'hFFFF_FFFF);
+    register_expect(16'h0007, 32'd0, "unused 0x0007 after a write");
+    register_write(16'h1234, 32'hFFFF_FFFF);
+    register_expect(16'h1234, 32'd0, "unused 0x1234");
+    register_write(ADDRESS_SLOT_OFFSET, 32'hFFFF_FFFF);
+    register_expect(ADDRESS_SLOT_OFFSET, 32'h0000_0FF8, "SLOT_OFFSET after writing ones");
+    register_write(ADDRESS_WINDOW_HI, 32'hFFFF_FFFF);
+    register_expect(ADDRESS_WINDOW_HI, 32'h0000_0003, "WINDOW_HI after writing ones");
+    register_write(ADDRESS_ID, 32'h0);
+    register_expect(ADDRESS_ID, 32'h5054_5701, "ID after a write");
+
+    configure(KERNEL_BASE, 64'd1 << 30, 40, 0);
+    register_expect(ADDRESS_BASE_HI, KERNEL_BASE[63:32], "BASE_HI");
+    tree = new_root(0);
+    index = add_page(tree, 4);
+
+    // Normal walk
+    add_walk(tree, index, 4, tombstone_for(sequence_next, 0));
+
+    // Empty slot at level 1 and at the leaf
+    node = node_at(tree, index, 4, 1);
+    host_write(slot_address(node, digit_of(index, 4, 1) ^ 1), 0);
+    add_walk(tree, index ^ (64'd1 << 12), 4, tombstone_for(sequence_next, 1));
+    node = node_at(tree, index, 4, 3);
+    host_write(slot_address(node, digit_of(index, 4, 3) ^ 1), 0);
+    add_walk(tree, index ^ 64'd1, 4, tombstone_for(sequence_next, 2));
+
+    // Entries that are not nodes at an inner level
+    node = node_at(tree, index, 4, 2);
+    host_write(slot_address(node, digit_of(index, 4, 2) ^ 2), KERNEL_BASE + 64'h1234_5601);
+    add_walk(tree, index ^ (64'd2 << 6), 4, tombstone_for(sequence_next, 3));
+    host_write(slot_address(node, digit_of(index, 4, 2) ^ 3), new_page());
+    add_walk(tree, index ^ (64'd3 << 6), 4, tombstone_for(sequence_next, 4));
+    host_write(slot_address(node, digit_of(index, 4, 2) ^ 4), 64'd4094);
+    add_walk(tree, index ^ (64'd4 << 6), 4, tombstone_for(sequence_next, 5));
+    host_write(slot_address(node, digit_of(index, 4, 2) ^ 5), 64'd2);
+    add_walk(tree, index ^ (64'd5 << 6), 4, tombstone_for(sequence_next, 6));
+    host_write(slot_address(node, digit_of(index, 4, 2) ^ 6), KERNEL_BASE + 64'h1000_0003);
+    add_walk(tree, index ^ (64'd6 << 6), 4, tombstone_for(sequence_next, 7));
+
+    // Pointers outside the window: borrow, past the end, the smallest node entry
+    host_write(slot_address(node, digit_of(index, 4, 2) ^ 7), 64'h0000_7FFF_0000_1002);
+    add_walk(tree, index ^ (64'd7 << 6), 4, tombstone_for(sequence_next, 8));
+    host_write(slot_address(node, digit_of(index, 4, 2) ^ 8), (KERNEL_BASE + (config_window << 6)) | 2);
+    add_walk(tree, index ^ (64'd8 << 6), 4, tombstone_for(sequence_next, 9));
+    host_write(slot_address(node, digit_of(index, 4, 2) ^ 9), 64'd4098);
+    add_walk(tree, index ^ (64'd9 << 6), 4, tombstone_for(sequence_next, 10));
+    host_write(slot_address(node, digit_of(index, 4, 2) ^ 10), 64'hFFFF_FFFF_FFFF_FFFE);
+    add_walk(tree, index ^ (64'd10 << 6), 4, tombstone_for(sequence_next, 11));
+    add_walk(64'hFFFF_0000_0000_0000 - config_base, index, 4, tombstone_for(sequence_next, 12));
+    add_walk(config_window << 6, index, 4, tombstone_for(sequence_next, 13));
+
+    // Last line inside the window holds a node; its slots run past the window's end
+    boundary = (config_window << 6) - 64;
+    fill_node(boundary, 0, 0, 1);
+    own_lines(boundary, slice_of(tree));
+    host_write(slot_address(node, digit_of(index, 4, 2) ^ 11), (boundary + config_base) | 2);
+    host_write(slot_address(boundary, 5), new_page());
+    add_walk(tree, (index & ~64'hFFF) | ((digit_of(index, 4, 2) ^ 11) << 6) | 5, 4, tombstone_for(sequence_next, 14));
+
+    // Level counts 0 and 7, ignored upper bits, and one level
+    add_walk(tree, index, 0, tombstone_for(sequence_next, 15));
+    add_walk(tree, index, 7, tombstone_for(sequence_next, 16));
+    add_walk(tree, index | 64'hFFFF_FFF0_0000_0000, 64'hFFFF_FFFF_FFFF_FFF0 | 4, tombstone_for(sequence_next, 17));
+    host_write(slot_address(tree, digit_of(index, 4, 0) ^ 1), new_page());
+    add_walk(tree, digit_of(index, 4, 0) ^ 1, 1, tombstone_for(sequence_next, 18));
+
+    // A node entry where the leaf belongs
+    add_walk(tree, index >> 6, 3, tombstone_for(sequence_next, 19));
+
+    // Six levels, and a page pointer where a node belongs
+    deep = new_root(3);
+    deep_index = add_page(deep, 6);
+    add_walk(deep, deep_index, 6, tombstone_for(sequence_next, 20));
+    add_walk(deep, deep_index << 6, 7, tombstone_for(sequence_next, 21));
+    add_walk(tree, index << 6, 5, tombstone_for(sequence_next, 22));
+    add_walk(deep, deep_index, 5 | 8, tombstone_for(sequence_next, 23));
+    run_batch(24, 0);
+    wait_idle(1);
+
+    // Counters, read back until the snapshot catches up
+    for (int poll = 0; poll < 20; poll++) begin
+      register_access(0, ADDRESS_WALKS, 0, value);
+      if (value == records_seen) begin
+        break;
+      end
+    end
+    if (value != records_seen) begin
+      fail($sformatf("WALKS reads %0d, %0d records were sent", value, records_seen));
+    end
+    for (int poll = 0; poll < 20; poll++) begin
+      register_access(0, ADDRESS_ERRORS, 0, value);
+      if (value == error_records_seen) begin
+        break;
+      end
+    end
+    if (value != error_records_seen) begin
+      fail($sformatf("ERRORS reads %0d, %0d records were not DONE", value, error_records_seen));
+    end
+
+    // Another base and slot offset, with prefetch on
+    configure(KERNEL_BASE + 64'h40, 64'd1 << 30, 64, 1);
+    tree = new_root(5);
+    for (int walk = 0; walk < 6; walk++) begin
+      index = add_page(tree, 3);
+      add_walk(tree, index, 3, tombstone_for(sequence_next, walk));
+    end
+    add_walk(tree, index, 4, tombstone_for(sequence_next, 6));
+    add_walk(tree, index >> 6, 2, tombstone_for(sequence_next, 7));
+    run_batch(8, 0);
+    wait_idle(1);
+  endtask
+
+  // Random trees and batches; the trees are complete before the first batch
+  task automatic random_batches(int batches, int max_levels, bit small_and_full);
+    longint unsigned roots [24];
+    longint unsigned pages [24][8];
+    int depth [24];
+    for (int tree = 0; tree < 24; tree++) begin
+      roots[tree] = new_root(-1);
+      depth[tree] = 1 + int'(random_below(max_levels));
+      for (int page = 0; page < 8; page++) begin
+        pages[tree][page] = add_page(roots[tree], depth[tree]);
+      end
+    end
+    for (int batch = 0; batch < batches; batch++) begin
+      int walks = small_and_full ? (batch % 2 == 0 ? 1 : 32) : 1 + int'(random_below(32));
+      for (int walk = 0; walk < walks; walk++) begin
+        int tree = int'(random_below(24));
+        longint unsigned index = chance(70) ? pages[tree][random_below(8)] : random_index(depth[tree]);
+        int levels = depth[tree];
+        if (chance(5)) begin
+          levels = int'(random_below(8));
+        end
+        add_walk(roots[tree], index, levels, tombstone_for(sequence_next, walk));
+      end
+      run_batch(walks, chance(10));
+      if (chance(30)) begin
+        wait_idle(0);
+      end
+    end
+    wait_idle(1);
+  endtask
+
+  // Test: random back-pressure on every ready
+  task automatic test_backpressure();
+    configure(KERNEL_BASE, 64'd1 << 30, 40, 1);
+    read_stall_percent = 40;
+    write_stall_percent = 50;
+    invalidate_stall_percent = 50;
+    completion_stall_percent = 50;
+    random_batches(8, 6, 1);
+  endtask
+
+  // Test: random configuration, trees and batches
+  task automatic test_random();
+    int offset = 8 * int'(random_below(16));
+    configure(KERNEL_BASE + (random64() & 64'hFFFF_FFC0), 64'd1 << 31, offset, chance(50));
+    node_stride = 584;
+    read_slow_percent = 10;
+    read_stall_percent = 10;
+    write_stall_percent = 10;
+    completion_stall_percent = 10;
+    invalidate_cycles = 150;
+    random_batches(24, 6, 0);
+    configure(config_base, config_window, config_slot_offset, !config_prefetch);
+    random_batches(12, 6, 0);
+  endtask
+
+  // Test: orderings on one line, one set and one address
+  task automatic test_orderings();
+    longint unsigned tree;
+    longint unsigned other;
+    longint unsigned index;
+    longint unsigned index2;
+    longint unsigned root_line;
+    longint unsigned leaf;
+    int id;
+    int waited;
+    configure(KERNEL_BASE, 64'd1 << 30, 40, 1);
+    invalidate_cycles = 60;
+    invalidate_jitter = 10;
+
+    // Two walks of one root, the second arriving around the root line's fill
+    for (int offset = -8; offset <= 8; offset++) begin
+      tree = new_root(2);
+      index = add_page(tree, 4);
+      index2 = (index & ~64'h3FFFF) | (random_index(3) ^ 64'h1);
+      insert(tree, index2, 4, new_page());
+      other = new_root(6);
+      add_walk(tree, index, 4, tombstone_for(sequence_next, 0));
+      add_walk(other, add_page(other, 2), 2, tombstone_for(sequence_next, 1));
+      add_walk(tree, index2, 4, tombstone_for(sequence_next, 2));
+      root_line = slot_address(tree, digit_of(index, 4, 0)) >> 6;
+      held_line[root_line] = 1;
+      held_line[(argument_next >> 6) + 1] = 1;
+      issue_batch(3, 1, 0, id);
+      waited = 0;
+      while (!line_read_accepted.exists(root_line) && waited < 2000) begin
+        @(posedge clk);
+        waited++;
+      end
+      repeat (25) @(posedge clk);
+      if (offset < 0) begin
+        held_line.delete(batch_first_line[id] + 1);
+        repeat (-offset) @(posedge clk);
+        held_line.delete(root_line);
+      end else begin
+        held_line.delete(root_line);
+        repeat (offset) @(posedge clk);
+        held_line.delete(batch_first_line[id] + 1);
+      end
+      wait_idle(0);
+    end
+
+    // Two and three walks writing one line and one half line, then read again
+    tree = new_root(1);
+    index = add_page(tree, 3);
+    leaf = node_at(tree, index, 3, 2);
+    for (int digit = 3; digit <= 7; digit++) begin
+      host_write(slot_address(leaf, digit), new_page());
+    end
+    for (int round = 0; round < 2; round++) begin
+      add_walk(tree, (index & ~64'h3F) | 3, 3, 0);
+      add_walk(tree, (index & ~64'h3F) | 4, 3, tombstone_for(sequence_next, 1));
+      add_walk(tree, (index & ~64'h3F) | 5, 3, tombstone_for(sequence_next, 2));
+      add_walk(tree, (index & ~64'h3F) | 7, 3, 0);
+      run_batch(4, round == 0);
+      wait_idle(0);
+      for (int digit = 3; digit <= 7; digit++) begin
+        add_walk(tree, (index & ~64'h3F) | digit, 3, tombstone_for(sequence_next, digit));
+      end
+      run_batch(5, 0);
+      wait_idle(0);
+    end
+
+    // A back-invalidate in flight when the same line is written again
+    invalidate_cycles = 400;
+    invalidate_jitter = 40;
+    tree = new_root(4);
+    index = add_page(tree, 4);
+    leaf = node_at(tree, index, 4, 3);
+    host_write(slot_address(leaf, (index & 63) ^ 1), new_page());
+    add_walk(tree, index, 4, tombstone_for(sequence_next, 0));
+    run_batch(1, 0);
+    add_walk(tree, index ^ 1, 4, tombstone_for(sequence_next, 0));
+    run_batch(1, 0);
+    add_walk(tree, index, 4, tombstone_for(sequence_next, 0));
+    run_batch(1, 0);
+    wait_idle(0);
+    invalidate_cycles = 60;
+    invalidate_jitter = 10;
+
+    // Fills and steps on one set: warm four lines of one set, then fill a fifth into it
+    for (int offset = 0; offset < 24; offset += 3) begin
+      longint unsigned warm_index;
+      longint unsigned warm = set_tree(7, 4, 5, warm_index);
+      longint unsigned cold = set_tree(7, 3, 5, index);
+      for (int walk = 0; walk < 4; walk++) begin
+        add_walk(warm, warm_index, 4, tombstone_for(sequence_next, walk));
+      end
+      run_batch(4, 1);
+      wait_idle(0);
+      root_line = slot_address(cold, digit_of(index, 3, 0)) >> 6;
+      held_line[root_line] = 1;
+      add_walk(cold, index, 3, tombstone_for(sequence_next, 0));
+      for (int walk = 1; walk < 8; walk++) begin
+        add_walk(warm, warm_index, 4, tombstone_for(sequence_next, walk));
+      end
+      issue_batch(8, 0, 0, id);
+      waited = 0;
+      while (batch_last_argument[id] < 0 && waited < 2000) begin
+        @(posedge clk);
+        waited++;
+      end
+      repeat (offset) @(posedge clk);
+      held_line.delete(root_line);
+      wait_idle(0);
+    end
+  endtask
+
+  // Digit of a node whose slot lies on a line of the given set, or -1
+  function automatic int set_digit(longint unsigned node, longint unsigned set);
+    for (int digit = 0; digit < 64; digit++) begin
+      if (((slot_address(node, digit) >> 6) & 15) == set) begin
+        return digit;
+      end
+    end
+    return -1;
+  endfunction
+
+  // A tree whose walk reads only lines of one set (taken as line address bits 3:0)
+  function automatic longint unsigned set_tree(int slice, int levels, longint unsigned set,
+                                              output longint unsigned index);
+    longint unsigned root;
+    longint unsigned node;
+    do begin
+      root = new_root(slice);
+    end while (set_digit(root, set) < 0);
+    node = root;
+    index = 0;
+    for (int level = 0; level < levels; level++) begin
+      int digit = set_digit(node, set);
+      index = (index << 6) | longint'(digit);
+      if (level == levels - 1) begin
+        host_write(slot_address(node, digit), new_page());
+      end else begin
+        longint unsigned child;
+        do begin
+          child = allocate(node_stride);
+        end while (set_digit(child, set) < 0);
+        fill_node(child, node, levels - 2 - level, level == levels - 2);
+        own_lines(child, slice_of(root));
+        host_write(slot_address(node, digit), (child + config_base) | 2);
+        node = child;
+      end
+    end
+    return root;
+  endfunction
+
+  // A three-level path from a root through a child placed at a given address
+  function automatic longint unsigned far_path(longint unsigned root, longint unsigned child_device,
+                                              longint unsigned leaf_device, output longint unsigned index);
+    longint unsigned leaf;
+    tree_next = child_device;
+    leaf = allocate(node_stride);
+    fill_node(leaf, root, 1, 0);
+    own_lines(leaf, slice_of(root));
+    host_write(slot_address(root, 21), (leaf + config_base) | 2);
+    tree_next = leaf_device;
+    index = (64'd21 << 12) | (64'd1 << 6) | 64'd9;
+    insert(root, index, 3, new_page());
+    return (slot_address(leaf, 1) >> 6) & 64'hFFFF_FFFF | ((root >> 6) & 64'h3_0000_0000);
+  endfunction
+
+  // Test: flush while a prefetch is outstanding, children beyond the parent's 256 GB reach
+  task automatic test_prefetch();
+    longint unsigned parent;
+    longint unsigned far_parent;
+    longint unsigned index;
+    longint unsigned far_index;
+    longint unsigned predicted;
+    longint unsigned far_predicted;
+    longint unsigned fresh;
+    longint unsigned leaf;
+    int id;
+    configure(KERNEL_BASE, 64'h1_0100_0000, 40, 1);
+    invalidate_cycles = 60;
+    invalidate_jitter = 10;
+
+    // Parents above 256 GB; one prediction lands inside the window, one beyond it
+    tree_next = 64'h40_0000_0000;
+    parent = new_root(-1);
+    predicted = far_path(parent, 64'h0800_0000, TREE_REGION + 64'h100_0000, index);
+    tree_next = 64'h40_0010_0000;
+    far_parent = new_root(-1);
+    far_predicted = far_path(far_parent, TREE_REGION + 64'h200_0000, TREE_REGION + 64'h300_0000, far_index);
+    $display("cycle %0d: predicted lines %h (inside the window) and %h (outside)", now, predicted, far_predicted);
+
+    // Train the predictor
+    add_walk(parent, index, 3, tombstone_for(sequence_next, 0));
+    add_walk(far_parent, far_index, 3, tombstone_for(sequence_next, 1));
+    run_batch(2, 1);
+    wait_idle(1);
+
+    // Walk again and hold the data of the predicted line
+    held_line[predicted] = 1;
+    add_walk(parent, index, 3, tombstone_for(sequence_next, 0));
+    add_walk(far_parent, far_index, 3, tombstone_for(sequence_next, 1));
+    run_batch(2, 0);
+    wait_idle(0);
+    if (line_read_accepted.exists(far_predicted)) begin
+      $display("cycle %0d: note: line %h outside the window was prefetched", now, far_predicted);
+    end
+    if (!line_reads_open.exists(predicted) || line_reads_open[predicted] == 0) begin
+      fail($sformatf("flush case not reached: no read of predicted line %h outstanding", predicted));
+      held_line.delete(predicted);
+      wait_idle(1);
+    end else begin
+      // Put a new root on the predicted line, then flush while the line's old data is on its way
+      fresh = predicted << 6;
+      fill_node(fresh, 0, 0, 0);
+      own_lines(fresh, slice_of(fresh));
+      tree_next = TREE_REGION + 64'h400_0000;
+      leaf = allocate(node_stride);
+      fill_node(leaf, fresh, 0, 1);
+      own_lines(leaf, slice_of(fresh));
+      host_write(slot_address(fresh, 0), (leaf + config_base) | 2);
+      host_write(slot_address(leaf, 9), new_page());
+      add_walk(fresh, 9, 2, tombstone_for(sequence_next, 0));
+      issue_batch(1, 1, 0, id);
+      repeat (30) @(posedge clk);
+      held_line.delete(predicted);
+      wait_idle(1);
+    end
+  endtask
+
+  // Run selection
+  initial begin
+    string test;
+    int seed;
+    if (!$value$plusargs("test=%s", test)) begin
+      test = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    random_seed(seed);
+    $display("run %s, seed %0d", test, seed);
+    reset_both();
+    case (test)
+      "workload": test_workload();
+      "reset_clk": test_reset_clk();
+      "reset_reg": test_reset_reg();
+      "errors": test_errors();
+      "backpressure": test_backpressure();
+      "orderings": test_orderings();
+      "prefetch": test_prefetch();
+      "random": test_random();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+    finish_run();
+  end
+
+endmodule
