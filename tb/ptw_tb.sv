@@ -418,161 +418,165 @@ module ptw_tb;
       end
     end
 
-    // Commands wait until every tag issued before rst_n has been answered
-    if (drain_armed && cmd_ready === 1 && old_outstanding() > 0) begin
-      fail($sformatf("cmd_ready high with %0d tags from before rst_n still outstanding", old_outstanding()));
-    end
+    // Judge transfers only once the first reset has acted
+    // A netlist starts from a random state, so its ports mean nothing before that.
+    if (reset_acted) begin
+      // Commands wait until every tag issued before rst_n has been answered
+      if (drain_armed && cmd_ready === 1 && old_outstanding() > 0) begin
+        fail($sformatf("cmd_ready high with %0d tags from before rst_n still outstanding", old_outstanding()));
+      end
 
-    // A back-invalidate starts only after a write of its line was accepted
-    if (bi_req_valid === 1 && !(previous_bi_valid && !previous_bi_ready)) begin
-      longint unsigned line = longint'(bi_req_addr);
-      int written = line_writes.exists(line) ? line_writes[line] : 0;
-      int invalidated = line_invalidates.exists(line) ? line_invalidates[line] : 0;
-      if (invalidated >= written) begin
-        fail($sformatf("back-invalidate of line %h without a write waiting for one", bi_req_addr));
+      // A back-invalidate starts only after a write of its line was accepted
+      if (bi_req_valid === 1 && !(previous_bi_valid && !previous_bi_ready)) begin
+        longint unsigned line = longint'(bi_req_addr);
+        int written = line_writes.exists(line) ? line_writes[line] : 0;
+        int invalidated = line_invalidates.exists(line) ? line_invalidates[line] : 0;
+        if (invalidated >= written) begin
+          fail($sformatf("back-invalidate of line %h without a write waiting for one", bi_req_addr));
+        end
       end
-    end
 
-    // Read requests
-    if (rdreq_valid === 1 && rdreq_ready === 1) begin
-      longint unsigned line = longint'(rdreq_addr);
-      last_progress = longint'(now);
-      if (read_open[rdreq_tag]) begin
-        fail($sformatf("read tag %h reused while outstanding (line %h)", rdreq_tag, rdreq_addr));
-      end
-      read_open[rdreq_tag] = 1;
-      read_old[rdreq_tag] = !rst_n;
-      read_line[rdreq_tag] = rdreq_addr;
-      read_batch[rdreq_tag] = -1;
-      line_reads_open[line] = (line_reads_open.exists(line) ? line_reads_open[line] : 0) + 1;
-      line_read_accepted[line] = longint'(now);
-      if ((line >> 0) >= config_window) begin
-        window_reads++;
-      end
-      if (rdreq_tag[7]) begin
-        int fetching = -1;
-        int oldest = -1;
-        for (int id = 0; id < BATCHES; id++) begin
-          if (batch_live[id] && batch_fetched[id] != (16'hFFFF >> (16 - (batch_walks[id] + 1) / 2))) begin
-            if (oldest < 0 || batch_sequence[id] < oldest) begin
-              oldest = batch_sequence[id];
-              fetching = id;
+      // Read requests
+      if (rdreq_valid === 1 && rdreq_ready === 1) begin
+        longint unsigned line = longint'(rdreq_addr);
+        last_progress = longint'(now);
+        if (read_open[rdreq_tag]) begin
+          fail($sformatf("read tag %h reused while outstanding (line %h)", rdreq_tag, rdreq_addr));
+        end
+        read_open[rdreq_tag] = 1;
+        read_old[rdreq_tag] = !rst_n;
+        read_line[rdreq_tag] = rdreq_addr;
+        read_batch[rdreq_tag] = -1;
+        line_reads_open[line] = (line_reads_open.exists(line) ? line_reads_open[line] : 0) + 1;
+        line_read_accepted[line] = longint'(now);
+        if ((line >> 0) >= config_window) begin
+          window_reads++;
+        end
+        if (rdreq_tag[7]) begin
+          int fetching = -1;
+          int oldest = -1;
+          for (int id = 0; id < BATCHES; id++) begin
+            if (batch_live[id] && batch_fetched[id] != (16'hFFFF >> (16 - (batch_walks[id] + 1) / 2))) begin
+              if (oldest < 0 || batch_sequence[id] < oldest) begin
+                oldest = batch_sequence[id];
+                fetching = id;
+              end
             end
           end
+          if (rdreq_tag[6:4] != 0) begin
+            fail($sformatf("argument read tag %h has bits 6:4 set", rdreq_tag));
+          end
+          if (fetching < 0) begin
+            fail($sformatf("argument read of line %h with no batch fetching", rdreq_addr));
+          end else if (rdreq_addr != batch_first_line[fetching] + rdreq_tag[3:0] ||
+                       int'(rdreq_tag[3:0]) >= (batch_walks[fetching] + 1) / 2 ||
+                       batch_fetched[fetching][rdreq_tag[3:0]]) begin
+            fail($sformatf("argument read of line %h tag %h; batch %0d starts at %h with %0d lines, fetched %b",
+                           rdreq_addr, rdreq_tag, fetching, batch_first_line[fetching],
+                           (batch_walks[fetching] + 1) / 2, batch_fetched[fetching]));
+          end else begin
+            batch_fetched[fetching][rdreq_tag[3:0]] = 1;
+            read_batch[rdreq_tag] = fetching;
+          end
+        end else if (line_owner.exists(line) && !line_owner[line][rdreq_tag[6:4]]) begin
+          foreign_reads++;
+          fail($sformatf("slice %0d read line %h of a tree dealt to slices %b", rdreq_tag[6:4], rdreq_addr,
+                         line_owner[line]));
         end
-        if (rdreq_tag[6:4] != 0) begin
-          fail($sformatf("argument read tag %h has bits 6:4 set", rdreq_tag));
+      end
+
+      // Read data
+      if (rddata_valid === 1) begin
+        int id = read_batch[rddata_tag];
+        longint unsigned line = longint'(read_line[rddata_tag]);
+        last_progress = longint'(now);
+        if (!read_open[rddata_tag]) begin
+          fail($sformatf("channel model returned tag %h twice", rddata_tag));
         end
-        if (fetching < 0) begin
-          fail($sformatf("argument read of line %h with no batch fetching", rdreq_addr));
-        end else if (rdreq_addr != batch_first_line[fetching] + rdreq_tag[3:0] ||
-                     int'(rdreq_tag[3:0]) >= (batch_walks[fetching] + 1) / 2 ||
-                     batch_fetched[fetching][rdreq_tag[3:0]]) begin
-          fail($sformatf("argument read of line %h tag %h; batch %0d starts at %h with %0d lines, fetched %b",
-                         rdreq_addr, rdreq_tag, fetching, batch_first_line[fetching],
-                         (batch_walks[fetching] + 1) / 2, batch_fetched[fetching]));
+        read_open[rddata_tag] = 0;
+        read_old[rddata_tag] = 0;
+        if (line_reads_open.exists(line)) begin
+          line_reads_open[line]--;
+        end
+        if (id >= 0 && batch_live[id] && rddata_tag[7]) begin
+          batch_last_argument[id] = longint'(now);
+        end
+      end
+
+      // Leaf writes
+      if (wr_valid === 1 && wr_ready === 1) begin
+        int slot = -1;
+        int id;
+        int walk;
+        logic [511:0] outside = wr_data;
+        last_progress = longint'(now);
+        writes_seen++;
+        for (int s = 0; s < 8; s++) begin
+          if (wr_mask == (64'hFF << (8 * s))) begin
+            slot = s;
+          end
+        end
+        if (slot < 0) begin
+          fail($sformatf("write to line %h with mask %h, not one 8-byte slot", wr_addr, wr_mask));
         end else begin
-          batch_fetched[fetching][rdreq_tag[3:0]] = 1;
-          read_batch[rdreq_tag] = fetching;
+          outside[64 * slot +: 64] = '0;
+          if (outside != 0) begin
+            fail($sformatf("write to line %h slot %0d has data outside its slot", wr_addr, slot));
+          end
+          if (match_write({wr_addr, slot[2:0]}, wr_data[64 * slot +: 64], id, walk)) begin
+            walk_written[id][walk] = 1;
+            walk_write_cycle[id][walk] = longint'(now);
+            batch_last_write[id] = longint'(now);
+            golden_write({wr_addr, slot[2:0], 3'b000}, wr_data[64 * slot +: 64]);
+          end else begin
+            fail($sformatf("write of %h to line %h slot %0d matches no walk in flight", wr_data[64 * slot +: 64],
+                           wr_addr, slot));
+          end
         end
-      end else if (line_owner.exists(line) && !line_owner[line][rdreq_tag[6:4]]) begin
-        foreign_reads++;
-        fail($sformatf("slice %0d read line %h of a tree dealt to slices %b", rdreq_tag[6:4], rdreq_addr,
-                       line_owner[line]));
+        line_writes[longint'(wr_addr)] = (line_writes.exists(longint'(wr_addr)) ? line_writes[longint'(wr_addr)] : 0) + 1;
       end
-    end
 
-    // Read data
-    if (rddata_valid === 1) begin
-      int id = read_batch[rddata_tag];
-      longint unsigned line = longint'(read_line[rddata_tag]);
-      last_progress = longint'(now);
-      if (!read_open[rddata_tag]) begin
-        fail($sformatf("channel model returned tag %h twice", rddata_tag));
+      // Back-invalidates
+      if (bi_req_valid === 1 && bi_req_ready === 1) begin
+        invalidate_t entry;
+        longint unsigned line;
+        line = longint'(bi_req_addr);
+        line_invalidates[line] = (line_invalidates.exists(line) ? line_invalidates[line] : 0) + 1;
+        invalidate_owed_start = line_owed.exists(line) && line_owed[line] > 0;
+        if (invalidate_owed_start) begin
+          line_owed[line]--;
+          if (line_owed[line] == 0) begin
+            line_owed.delete(line);
+          end
+        end
+        last_progress = longint'(now);
+        entry.line = bi_req_addr;
+        entry.tag = bi_req_tag;
+        entry.issued = longint'(now);
+        entry.answered = -1;
+        entry.used = 0;
+        entry.exempt = invalidate_owed_start;
+        invalidate_log.push_back(entry);
+        invalidate_open[bi_req_tag] = 1;
+        invalidate_old[bi_req_tag] = !rst_n || invalidate_owed_start;
+        invalidate_line[bi_req_tag] = bi_req_addr;
       end
-      read_open[rddata_tag] = 0;
-      read_old[rddata_tag] = 0;
-      if (line_reads_open.exists(line)) begin
-        line_reads_open[line]--;
+      if (bi_rsp_valid === 1) begin
+        last_progress = longint'(now);
+        invalidate_open[bi_rsp_tag] = 0;
+        invalidate_old[bi_rsp_tag] = 0;
+        foreach (invalidate_log[i]) begin
+          if (invalidate_log[i].tag == bi_rsp_tag && invalidate_log[i].answered < 0) begin
+            invalidate_log[i].answered = longint'(now);
+          end
+        end
       end
-      if (id >= 0 && batch_live[id] && rddata_tag[7]) begin
-        batch_last_argument[id] = longint'(now);
-      end
-    end
 
-    // Leaf writes
-    if (wr_valid === 1 && wr_ready === 1) begin
-      int slot = -1;
-      int id;
-      int walk;
-      logic [511:0] outside = wr_data;
-      last_progress = longint'(now);
-      writes_seen++;
-      for (int s = 0; s < 8; s++) begin
-        if (wr_mask == (64'hFF << (8 * s))) begin
-          slot = s;
-        end
+      // Completion records
+      if (cpl_valid === 1 && cpl_ready === 1) begin
+        last_progress = longint'(now);
+        check_record(cpl_data);
       end
-      if (slot < 0) begin
-        fail($sformatf("write to line %h with mask %h, not one 8-byte slot", wr_addr, wr_mask));
-      end else begin
-        outside[64 * slot +: 64] = '0;
-        if (outside != 0) begin
-          fail($sformatf("write to line %h slot %0d has data outside its slot", wr_addr, slot));
-        end
-        if (match_write({wr_addr, slot[2:0]}, wr_data[64 * slot +: 64], id, walk)) begin
-          walk_written[id][walk] = 1;
-          walk_write_cycle[id][walk] = longint'(now);
-          batch_last_write[id] = longint'(now);
-          golden_write({wr_addr, slot[2:0], 3'b000}, wr_data[64 * slot +: 64]);
-        end else begin
-          fail($sformatf("write of %h to line %h slot %0d matches no walk in flight", wr_data[64 * slot +: 64],
-                         wr_addr, slot));
-        end
-      end
-      line_writes[longint'(wr_addr)] = (line_writes.exists(longint'(wr_addr)) ? line_writes[longint'(wr_addr)] : 0) + 1;
-    end
-
-    // Back-invalidates
-    if (bi_req_valid === 1 && bi_req_ready === 1) begin
-      invalidate_t entry;
-      longint unsigned line;
-      line = longint'(bi_req_addr);
-      line_invalidates[line] = (line_invalidates.exists(line) ? line_invalidates[line] : 0) + 1;
-      invalidate_owed_start = line_owed.exists(line) && line_owed[line] > 0;
-      if (invalidate_owed_start) begin
-        line_owed[line]--;
-        if (line_owed[line] == 0) begin
-          line_owed.delete(line);
-        end
-      end
-      last_progress = longint'(now);
-      entry.line = bi_req_addr;
-      entry.tag = bi_req_tag;
-      entry.issued = longint'(now);
-      entry.answered = -1;
-      entry.used = 0;
-      entry.exempt = invalidate_owed_start;
-      invalidate_log.push_back(entry);
-      invalidate_open[bi_req_tag] = 1;
-      invalidate_old[bi_req_tag] = !rst_n || invalidate_owed_start;
-      invalidate_line[bi_req_tag] = bi_req_addr;
-    end
-    if (bi_rsp_valid === 1) begin
-      last_progress = longint'(now);
-      invalidate_open[bi_rsp_tag] = 0;
-      invalidate_old[bi_rsp_tag] = 0;
-      foreach (invalidate_log[i]) begin
-        if (invalidate_log[i].tag == bi_rsp_tag && invalidate_log[i].answered < 0) begin
-          invalidate_log[i].answered = longint'(now);
-        end
-      end
-    end
-
-    // Completion records
-    if (cpl_valid === 1 && cpl_ready === 1) begin
-      last_progress = longint'(now);
-      check_record(cpl_data);
     end
 
     previous_rdreq_valid = rdreq_valid === 1;
