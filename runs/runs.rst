@@ -63,6 +63,16 @@ standard-cell area of the level's own logic.
      - not run
      - not run
      - 135,309 with the slices' outlines
+   * - `slice-first-signoff`_
+     - ptw_slice
+     - GDS, whole sign-off run
+     - +93.1
+     - 0
+     - +6.3 (FF)
+     - 5 to 8 edges over the reserve
+     - 0
+     - 5,337
 
 .. _synthesis-walkers: synthesis-walkers.rst
 .. _first-placement: first-placement.rst
+.. _slice-first-signoff: slice-first-signoff.rst
