@@ -90,10 +90,15 @@ module ptw_slice_predictor
   end
 
   // Array port
-  assign issue_predicted = issue_valid && !issue_leaf && prefetch_enable && !write_pending;
-  assign array_ce = issue_predicted || (write_pending && write_reach);
-  assign array_we = write_pending && write_reach;
-  assign array_addr = write_pending ? write_hash : issue_hash;
+  // Only a write takes the port from an issued step, because clearing an
+  // entry outside the reach changes just its valid bit.
+  logic array_write;
+
+  assign array_write = write_pending && write_reach;
+  assign issue_predicted = issue_valid && !issue_leaf && prefetch_enable && !array_write;
+  assign array_ce = issue_predicted || array_write;
+  assign array_we = array_write;
+  assign array_addr = array_write ? write_hash : issue_hash;
   assign array_wdata = write_word;
 
   // Valid bits
