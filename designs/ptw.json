@@ -89,7 +89,8 @@
   "model": "tb/ptw_tb_pkg.sv",
   "macros": [
     "fakeram7_64x256",
-    "fakeram7_256x32"
+    "fakeram7_256x32",
+    "ptw_slice"
   ],
   "platform": "asap7",
   "flow": {
