@@ -152,6 +152,7 @@ module ptw_slice
 
   logic [CONTEXT_W-1:0] merge_context;
   logic [63:0] merge_tombstone;
+  logic [5:0] merge_next_digit;
 
   logic decode_valid;
   logic [CONTEXT_W-1:0] decode_context;
@@ -164,6 +165,7 @@ module ptw_slice
   logic decode_predicted;
   logic [31:0] decode_prediction;
   logic [1:0] decode_parent_high;
+  logic [39:0] decode_child_base;
 
   logic step_next;
   logic [39:0] next_node;
@@ -224,6 +226,7 @@ module ptw_slice
     .decode_address(end_address),
     .merge_context(merge_context),
     .merge_tombstone(merge_tombstone),
+    .merge_next_digit(merge_next_digit),
     .request_line(send_line),
     .request_held(send_held),
     .rdreq_valid(rdreq_valid),
@@ -423,6 +426,9 @@ module ptw_slice
     .read_replay(read_replay),
     .merge_context(merge_context),
     .merge_tombstone(merge_tombstone),
+    .merge_next_digit(merge_next_digit),
+    .node_base(node_base[39:0]),
+    .slot_offset(slot_offset),
     .decode_valid(decode_valid),
     .decode_context(decode_context),
     .decode_slot(decode_slot),
@@ -434,6 +440,7 @@ module ptw_slice
     .decode_predicted(decode_predicted),
     .decode_prediction(decode_prediction),
     .decode_parent_high(decode_parent_high),
+    .decode_child_base(decode_child_base),
     .bank0_ce(bank0_ce),
     .bank0_we(bank0_we),
     .bank0_addr(bank0_addr),
@@ -477,6 +484,7 @@ module ptw_slice
     .decode_zero(decode_zero),
     .decode_node(decode_node),
     .decode_parent_high(decode_parent_high),
+    .decode_child_base(decode_child_base),
     .node_base(node_base),
     .node_limit(node_limit),
     .step_next(step_next),

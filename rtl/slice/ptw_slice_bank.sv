@@ -45,9 +45,14 @@ module ptw_slice_bank
   output logic [CONTEXT_W-1:0] read_context,
   output logic read_replay,
 
-  // Stage 3 tombstone
+  // Stage 3 tombstone and child digit
   output logic [CONTEXT_W-1:0] merge_context,
   input  logic [63:0] merge_tombstone,
+  input  logic [5:0] merge_next_digit,
+
+  // Base plus two and the slot offset, for the child slot
+  input  logic [39:0] node_base,
+  input  logic [8:0] slot_offset,
 
   // Stage 4 register
   output logic decode_valid,
@@ -61,6 +66,7 @@ module ptw_slice_bank
   output logic decode_predicted,
   output logic [31:0] decode_prediction,
   output logic [1:0] decode_parent_high,
+  output logic [39:0] decode_child_base,
 
   // Half-line banks
   output logic bank0_ce,
@@ -232,6 +238,13 @@ module ptw_slice_bank
     endcase
   end
 
+  // Fold the child's slot offset into the base, so that stage 4 finds the child slot with one subtract
+  logic [9:0] child_addend;
+  logic [39:0] child_base;
+
+  assign child_addend = {1'b0, slot_offset} + {4'd0, merge_next_digit};
+  assign child_base = node_base - {27'd0, child_addend, 3'd0};
+
   // Stage 4 register
   logic decode_clk;
   logic half_clk;
@@ -276,6 +289,7 @@ module ptw_slice_bank
     decode_predicted <= merge_predicted;
     decode_prediction <= merge_prediction;
     decode_parent_high <= merge_parent_high;
+    decode_child_base <= child_base;
   end
 
   always_ff @(posedge half_clk) begin

@@ -42,6 +42,7 @@ module ptw_slice_context
   output logic [2:0] level,
   output logic [39:0] node,
   output logic [5:0] digit,
+  output logic [5:0] next_digit,
   output logic [63:0] tombstone
 );
 
@@ -135,6 +136,7 @@ module ptw_slice_context
   assign done = state == DONE;
   assign at_leaf = level == (levels - 3'd1);
   assign digit = digits[INDEX_W-1:INDEX_W-6];
+  assign next_digit = digits[INDEX_W-7:INDEX_W-12];
 
   // Check that events arrive only in the expected state
 `ifndef SYNTHESIS

@@ -10,6 +10,7 @@ module ptw_slice_decode
   input  logic decode_zero,
   input  logic decode_node,
   input  logic [1:0] decode_parent_high,
+  input  logic [39:0] decode_child_base,
 
   // Base plus two and its window limit, both 65 bits
   input  logic [64:0] node_base,
@@ -62,9 +63,12 @@ module ptw_slice_decode
 
   assign end_address = decode_slot;
 
-  // Train on every child pointer taken
+  // Train with the line that the child step reads, found beside next_node
+  logic [LINE_W-1:0] child_line;
+
+  assign child_line = LINE_W'((decode_entry[39:0] - decode_child_base) >> 6);
   assign train_valid = step_next;
-  assign train_word = next_node[37:6];
-  assign train_reach = next_node[39:38] == decode_parent_high;
+  assign train_word = child_line[31:0];
+  assign train_reach = child_line[33:32] == decode_parent_high;
 
 endmodule

@@ -53,9 +53,10 @@ module ptw_slice_walkers
   input  logic [2:0] decode_status,
   input  logic [36:0] decode_address,
 
-  // Tombstone for the stage 3 merge
+  // Tombstone for the stage 3 merge, and the digit of the child step
   input  logic [CONTEXT_W-1:0] merge_context,
   output logic [63:0] merge_tombstone,
+  output logic [5:0] merge_next_digit,
 
   // Line of the next read, held while a write of it waits here
   input  logic [LINE_W-1:0] request_line,
@@ -84,6 +85,7 @@ module ptw_slice_walkers
   logic [2:0] context_level [WALKERS];
   logic [39:0] context_node [WALKERS];
   logic [5:0] context_digit [WALKERS];
+  logic [5:0] context_next_digit [WALKERS];
   logic [63:0] context_tombstone [WALKERS];
 
   logic [WALKERS-1:0] load_grant;
@@ -171,11 +173,13 @@ module ptw_slice_walkers
       .level(context_level[c]),
       .node(context_node[c]),
       .digit(context_digit[c]),
+      .next_digit(context_next_digit[c]),
       .tombstone(context_tombstone[c])
     );
   end
 
   assign merge_tombstone = context_tombstone[merge_context];
+  assign merge_next_digit = context_next_digit[merge_context];
 
   // Hold a read while a leaf write of its line waits in a context or ends in stage 4.
   // The read leaves a cycle later, when such a write is in a context or on the leaf pins.
