@@ -916,10 +916,16 @@ predictor when it is issued, at this index:
 device byte address), and ``level`` is that node's level. A valid entry
 predicts the child line ``{L[33:32], entry[31:0]}``. When the step has decoded
 its child pointer, and ``cfg_prefetch_en`` is still 1, the entry is written
-only if the prediction was wrong or missing. It then takes bits [31:0] of the
-child's line address and becomes valid, or it becomes invalid when the child's
-bits [33:32] differ from the node's (outside the 256 GB reach). Reset and
-``cfg_flush`` make every entry invalid.
+only if the prediction was wrong or missing. The child line is the line that
+the child step will read, bits [39:6] of child node + slot offset + 8 x the
+child's digit. The entry takes bits [31:0] of that line and becomes valid, or
+it becomes invalid when the line's bits [33:32] differ from the node's (outside
+the 256 GB reach). Reset and ``cfg_flush`` make every entry invalid.
+
+The predictor SRAM has one port. A training write that stays within reach takes
+it ahead of a step's read in the same cycle, and that step makes no
+prediction. Clearing a valid bit for a child outside the reach does not take
+the port.
 
 A prediction waits in a one-entry candidate register, and a newer prediction
 replaces it. It is sent as a prefetch only when at least 2 outstanding-line

@@ -276,9 +276,10 @@ prefetch is enabled, at the index
 
 where ``L`` is the node's line address (bits [39:6] of its device byte
 address) and ``level`` is the node's level. An entry holds the low 32 bits of
-the child's line address, and the upper two bits come from the node's own line
-address, so a prediction reaches 2\ :sup:`32` lines (256 GB) around the
-parent. The 256 valid bits are flops beside the SRAM, cleared by reset and by
+the child line, the line that the child step reads (the child's slot, not its
+first line, since a node spans nine lines), and the upper two bits come from
+the node's own line address, so a prediction reaches 2\ :sup:`32` lines
+(256 GB) around the parent. The 256 valid bits are flops beside the SRAM, cleared by reset and by
 a flush. The entry is trained only when a prediction was wrong or missing, and
 only while prefetch is enabled. A child outside the parent's reach clears the
 valid bit.
