@@ -182,6 +182,7 @@ module ptw_tb;
   longint line_read_accepted [longint unsigned];
   int foreign_reads = 0;
   int window_reads = 0;
+  longint unsigned slice_read_lines [$];
 
   // Writes and invalidates per line, for the write, invalidate, completion order
   int line_writes [longint unsigned];
@@ -451,6 +452,9 @@ module ptw_tb;
         line_read_accepted[line] = longint'(now);
         if ((line >> 0) >= config_window) begin
           window_reads++;
+        end
+        if (!rdreq_tag[7]) begin
+          slice_read_lines.push_back(line);
         end
         if (rdreq_tag[7]) begin
           int fetching = -1;
@@ -1305,81 +1309,230 @@ module ptw_tb;
     return root;
   endfunction
 
-  // A three-level path from a root through a child placed at a given address
-  function automatic longint unsigned far_path(longint unsigned root, longint unsigned child_device,
-                                              longint unsigned leaf_device, output longint unsigned index);
-    longint unsigned leaf;
-    tree_next = child_device;
-    leaf = allocate(node_stride);
-    fill_node(leaf, root, 1, 0);
-    own_lines(leaf, slice_of(root));
-    host_write(slot_address(root, 21), (leaf + config_base) | 2);
-    tree_next = leaf_device;
-    index = (64'd21 << 12) | (64'd1 << 6) | 64'd9;
-    insert(root, index, 3, new_page());
-    return (slot_address(leaf, 1) >> 6) & 64'hFFFF_FFFF | ((root >> 6) & 64'h3_0000_0000);
+  // Cache set of a line
+  function automatic longint unsigned cache_set(longint unsigned line);
+    return (line ^ (line >> 4) ^ (line >> 8)) & 15;
   endfunction
 
-  // Test: flush while a prefetch is outstanding, children beyond the parent's 256 GB reach
+  // Predictor entry that a step on a node line reads
+  function automatic int predictor_index(longint unsigned line, int level);
+    longint unsigned value = line ^ (line >> 8) ^ (line >> 16) ^ (line >> 24);
+    value = (value & 255) ^ (((line >> 32) & 3) << 6) ^ (longint'(level) << 5);
+    return int'(value & 255);
+  endfunction
+
+  // A three-level path root, child, leaf (digits 21, child_digit, 9) with root slot 22 empty
+  function automatic longint unsigned predictor_path(longint unsigned root, longint unsigned child,
+                                                     longint unsigned child_digit, longint unsigned leaf_device);
+    longint unsigned leaf;
+    logic [2:0] slice = slice_of(root);
+    tree_next = leaf_device;
+    leaf = allocate(node_stride);
+    fill_node(child, root, 1, 0);
+    own_lines(child, slice);
+    fill_node(leaf, child, 0, 1);
+    own_lines(leaf, slice);
+    host_write(slot_address(root, 21), (child + config_base) | 2);
+    host_write(slot_address(root, 22), 0);
+    host_write(slot_address(child, child_digit), (leaf + config_base) | 2);
+    host_write(slot_address(leaf, 9), new_page());
+    return (64'd21 << 12) | (child_digit << 6) | 64'd9;
+  endfunction
+
+  // One-level tree of a slice whose only read is a line of the given set
+  function automatic longint unsigned set_leaf_tree(int slice, longint unsigned set, output longint unsigned index);
+    longint unsigned root;
+    forever begin
+      root = new_root(slice);
+      for (int digit = 0; digit < 64; digit++) begin
+        if (cache_set(slot_address(root, digit) >> 6) == set) begin
+          index = digit;
+          host_write(slot_address(root, digit), new_page());
+          return root;
+        end
+      end
+    end
+  endfunction
+
+  // Walk once more through a parent, ending at its empty slot 22
+  task automatic probe_parent(longint unsigned parent, string name, output longint start);
+    add_walk(parent, 64'd22 << 12, 3, tombstone_for(sequence_next, 0));
+    slice_read_lines.delete();
+    start = longint'(now);
+    $display("cycle %0d: walk through the %s parent again", now, name);
+    run_batch(1, 0);
+  endtask
+
+  function automatic string line_list(longint unsigned lines [$]);
+    string text = "";
+    foreach (lines[i]) begin
+      text = {text, $sformatf(" %h", lines[i])};
+    end
+    return lines.size() == 0 ? " none" : text;
+  endfunction
+
+  // Test: predictions beyond the reach and beyond the window, and a flush while a prefetch is outstanding
   task automatic test_prefetch();
+    localparam longint unsigned WINDOW_LINES = 64'h1_0100_0000;
     longint unsigned parent;
-    longint unsigned far_parent;
+    longint unsigned child;
     longint unsigned index;
+    longint unsigned far_parent;
+    longint unsigned far_child;
     longint unsigned far_index;
+    longint unsigned reach_parent;
+    longint unsigned reach_child;
+    longint unsigned reach_index;
     longint unsigned predicted;
     longint unsigned far_predicted;
-    longint unsigned fresh;
-    longint unsigned leaf;
+    longint unsigned alias_line;
+    longint unsigned evict_root [12];
+    longint unsigned evict_index [12];
+    longint unsigned new_leaf;
+    longint unsigned lines [6];
+    int levels [6];
+    int slice;
     int id;
-    configure(KERNEL_BASE, 64'h1_0100_0000, 40, 1);
+    longint start;
+    int waited;
+    configure(KERNEL_BASE, WINDOW_LINES, 40, 1);
     invalidate_cycles = 60;
     invalidate_jitter = 10;
 
-    // Parents above 256 GB; one prediction lands inside the window, one beyond it
-    tree_next = 64'h40_0000_0000;
+    // Parent whose child line is inside the window, for the flush case
     parent = new_root(-1);
-    predicted = far_path(parent, 64'h0800_0000, TREE_REGION + 64'h100_0000, index);
-    tree_next = 64'h40_0010_0000;
-    far_parent = new_root(-1);
-    far_predicted = far_path(far_parent, TREE_REGION + 64'h200_0000, TREE_REGION + 64'h300_0000, far_index);
-    $display("cycle %0d: predicted lines %h (inside the window) and %h (outside)", now, predicted, far_predicted);
+    slice = int'(slice_of(parent));
+    child = TREE_REGION + 64'h80_0000;
+    while (slice_of(child) != slice[2:0] || cache_set(slot_address(child, 1) >> 6) != 0) begin
+      child += 64;
+    end
+    index = predictor_path(parent, child, 1, TREE_REGION + 64'h100_0000);
+    host_write(slot_address(child, 0), 0);
+    predicted = slot_address(child, 1) >> 6;
 
-    // Train the predictor
+    // Parent and child inside the window, but the child's slot 3 lies on the first line past its end
+    tree_next = 64'h40_0010_0000;
+    far_parent = new_root(slice);
+    far_child = (WINDOW_LINES - 1) << 6;
+    far_index = predictor_path(far_parent, far_child, 3, TREE_REGION + 64'h200_0000);
+    far_predicted = slot_address(far_child, 3) >> 6;
+
+    // Parent above 256 GB with its child below, out of reach
+    tree_next = 64'h40_0020_0000;
+    reach_parent = new_root(slice);
+    reach_child = 64'h0800_0000;
+    reach_index = predictor_path(reach_parent, reach_child, 1, TREE_REGION + 64'h300_0000);
+    alias_line = (reach_parent >> 6) & 64'h3_0000_0000 | (slot_address(reach_child, 1) >> 6) & 64'hFFFF_FFFF;
+
+    // Roots that refill set 0 of the slice
+    tree_next = TREE_REGION + 64'h500_0000;
+    for (int i = 0; i < 12; i++) begin
+      evict_root[i] = set_leaf_tree(slice, 0, evict_index[i]);
+    end
+    $display("cycle %0d: slice %0d, predicted lines %h (inside the window), %h (past its end), alias %h (out of reach)",
+             now, slice, predicted, far_predicted, alias_line);
+
+    // Check the construction
+    lines = '{parent >> 6, far_parent >> 6, reach_parent >> 6, child >> 6, far_child >> 6, reach_child >> 6};
+    levels = '{0, 0, 0, 1, 1, 1};
+    for (int i = 0; i < 6; i++) begin
+      for (int j = 0; j < i; j++) begin
+        if (predictor_index(lines[i], levels[i]) == predictor_index(lines[j], levels[j])) begin
+          fail($sformatf("bench: nodes %h and %h share predictor entry %0d", lines[i], lines[j],
+                         predictor_index(lines[i], levels[i])));
+        end
+      end
+    end
+    if (far_child >> 6 >= WINDOW_LINES || far_predicted < WINDOW_LINES || cache_set(far_predicted) != 0 ||
+        (far_parent >> 38) != 1 || (reach_parent >> 38) != 1 || (reach_child >> 38) != 0 ||
+        alias_line >= WINDOW_LINES || slice_of(child) != slice[2:0] ||
+        cache_set(slot_address(parent, 21) >> 6) == 0 || cache_set(slot_address(far_parent, 21) >> 6) == 0 ||
+        cache_set(slot_address(reach_parent, 21) >> 6) == 0) begin
+      fail("bench: prefetch trees not built as intended");
+    end
+
+    // Train the predictor, then push the two predicted lines out of the cache
     add_walk(parent, index, 3, tombstone_for(sequence_next, 0));
     add_walk(far_parent, far_index, 3, tombstone_for(sequence_next, 1));
-    run_batch(2, 1);
+    add_walk(reach_parent, reach_index, 3, tombstone_for(sequence_next, 2));
+    run_batch(3, 1);
+    wait_idle(1);
+    for (int i = 0; i < 12; i++) begin
+      add_walk(evict_root[i], evict_index[i], 1, tombstone_for(sequence_next, i));
+    end
+    run_batch(12, 0);
     wait_idle(1);
 
-    // Walk again and hold the data of the predicted line
+    // A child out of reach leaves no prediction
+    probe_parent(reach_parent, "out-of-reach", start);
+    wait_idle(1);
+    $display("cycle %0d: slice reads:%s", now, line_list(slice_read_lines));
+    if (slice_read_lines.size() != 0) begin
+      fail($sformatf("out-of-reach child: slice read lines%s, expected none (alias %h)", line_list(slice_read_lines),
+                     alias_line));
+    end
+
+    // A prediction past the window end is dropped
+    probe_parent(far_parent, "past-the-window", start);
+    wait_idle(1);
+    $display("cycle %0d: slice reads:%s", now, line_list(slice_read_lines));
+    if (slice_read_lines.size() != 0) begin
+      fail($sformatf("prediction %h past the window end: slice read lines%s, expected none", far_predicted,
+                     line_list(slice_read_lines)));
+    end
+
+    // Widen the window by a few lines, and the same prediction is prefetched
+    configure(KERNEL_BASE, WINDOW_LINES + 16, 40, 1);
+    probe_parent(far_parent, "past-the-window", start);
+    wait_idle(1);
+    $display("cycle %0d: slice reads:%s", now, line_list(slice_read_lines));
+    if (slice_read_lines.size() != 1 || slice_read_lines[0] != far_predicted) begin
+      fail($sformatf("prediction %h inside the widened window: slice read lines%s, expected one prefetch of it",
+                     far_predicted, line_list(slice_read_lines)));
+    end
+
+    // Prefetch the predicted line and hold its data
     held_line[predicted] = 1;
-    add_walk(parent, index, 3, tombstone_for(sequence_next, 0));
-    add_walk(far_parent, far_index, 3, tombstone_for(sequence_next, 1));
-    run_batch(2, 0);
+    probe_parent(parent, "in-window", start);
     wait_idle(0);
-    if (line_read_accepted.exists(far_predicted)) begin
-      $display("cycle %0d: note: line %h outside the window was prefetched", now, far_predicted);
-    end
-    if (!line_reads_open.exists(predicted) || line_reads_open[predicted] == 0) begin
-      fail($sformatf("flush case not reached: no read of predicted line %h outstanding", predicted));
+    $display("cycle %0d: slice reads:%s", now, line_list(slice_read_lines));
+    if (!line_reads_open.exists(predicted) || line_reads_open[predicted] != 1 ||
+        line_read_accepted[predicted] < start) begin
+      fail($sformatf("flush case not reached: no prefetch of predicted line %h outstanding", predicted));
       held_line.delete(predicted);
       wait_idle(1);
-    end else begin
-      // Put a new root on the predicted line, then flush while the line's old data is on its way
-      fresh = predicted << 6;
-      fill_node(fresh, 0, 0, 0);
-      own_lines(fresh, slice_of(fresh));
-      tree_next = TREE_REGION + 64'h400_0000;
-      leaf = allocate(node_stride);
-      fill_node(leaf, fresh, 0, 1);
-      own_lines(leaf, slice_of(fresh));
-      host_write(slot_address(fresh, 0), (leaf + config_base) | 2);
-      host_write(slot_address(leaf, 9), new_page());
-      add_walk(fresh, 9, 2, tombstone_for(sequence_next, 0));
-      issue_batch(1, 1, 0, id);
-      repeat (30) @(posedge clk);
-      held_line.delete(predicted);
-      wait_idle(1);
+      return;
     end
+
+    // Hang a new leaf on slot 0 of the held line, then walk it from there in a flush batch
+    tree_next = TREE_REGION + 64'h400_0000;
+    new_leaf = allocate(node_stride);
+    fill_node(new_leaf, child, 0, 1);
+    own_lines(new_leaf, slice[2:0]);
+    host_write(slot_address(new_leaf, 9), new_page());
+    host_write(slot_address(new_leaf, 10), new_page());
+    host_write(slot_address(child, 0), (new_leaf + config_base) | 2);
+    add_walk(child, 9, 2, tombstone_for(sequence_next, 0));
+    $display("cycle %0d: flush with the read of line %h held", now, predicted);
+    issue_batch(1, 1, 0, id);
+
+    // The flush walk sends its own read while the old one is held
+    waited = 0;
+    while (line_reads_open[predicted] < 2 && waited < 1000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (line_reads_open[predicted] < 2) begin
+      fail($sformatf("flush walk sent no read of line %h of its own while the older read was held", predicted));
+    end
+    $display("cycle %0d: release the read of line %h from before the flush", now, predicted);
+    held_line.delete(predicted);
+    wait_idle(1);
+
+    // The old data was not installed
+    add_walk(child, 10, 2, tombstone_for(sequence_next, 0));
+    run_batch(1, 0);
+    wait_idle(1);
   endtask
 
   // Run selection
