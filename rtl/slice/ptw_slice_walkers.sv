@@ -85,8 +85,8 @@ module ptw_slice_walkers
   logic [2:0] context_level [WALKERS];
   logic [39:0] context_node [WALKERS];
   logic [5:0] context_digit [WALKERS];
-  logic [5:0] context_next_digit [WALKERS];
-  logic [63:0] context_tombstone [WALKERS];
+  logic [5:0] context_next_digit [2**CONTEXT_W];
+  logic [63:0] context_tombstone [2**CONTEXT_W];
 
   logic [WALKERS-1:0] load_grant;
   logic [WALKERS-1:0] issue_request;
@@ -176,6 +176,13 @@ module ptw_slice_walkers
       .next_digit(context_next_digit[c]),
       .tombstone(context_tombstone[c])
     );
+  end
+
+  // Index codes past the last context read zero
+  // The merge index is a pipeline register without reset, so every code needs a value.
+  for (genvar c = WALKERS; c < 2**CONTEXT_W; c++) begin : gen_unused_context
+    assign context_next_digit[c] = '0;
+    assign context_tombstone[c] = '0;
   end
 
   assign merge_tombstone = context_tombstone[merge_context];
