@@ -29,9 +29,10 @@ set group_gap 1.5
 set place_density 0.62
 
 # Repair margins in ps
-# Hold keeps 5 ps over the uncertainty, which flat timing across the hierarchy takes back.
+# Hold keeps 12 ps over the uncertainty. Routing took up to 9 ps from the fill
+# pin registers after repair, and flat timing across the hierarchy takes 4 to 6 more.
 set setup_margin 10
-set hold_margin 5
+set hold_margin 12
 
 # Global routing keeps this share of each layer's tracks free
 # M6 keeps none, because its supply straps already take a quarter of its tracks, and it is the one layer that
