@@ -11,6 +11,15 @@ synth = "$build/ptw/synth.v"
 def = "$build/ptw/final/ptw.def"
 gds = "$build/ptw/final/ptw.gds"
 
+# Scan ports in func
+# They carry no data while scan_en is 0, so the functional SDC gives them the
+# whole cycle; shift mode holds them to the limits' 4 ns.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+
 [[macro]]
 name = "fakeram7_64x256"
 model = ["rtl/lib/model/fakeram7_64x256.sv"]
