@@ -1536,8 +1536,10 @@ module ptw_tb;
   endtask
 
   // Run selection
+  string test;
+  bit selected = 0;
+
   initial begin
-    string test;
     int seed;
     if (!$value$plusargs("test=%s", test)) begin
       test = "workload";
@@ -1549,17 +1551,79 @@ module ptw_tb;
     $display("run %s, seed %0d", test, seed);
     reset_both();
     case (test)
-      "workload": test_workload();
-      "reset_clk": test_reset_clk();
-      "reset_reg": test_reset_reg();
-      "errors": test_errors();
-      "backpressure": test_backpressure();
-      "orderings": test_orderings();
-      "prefetch": test_prefetch();
-      "random": test_random();
-      default: fail($sformatf("unknown test %s", test));
+      "workload", "reset_clk", "reset_reg", "errors",
+      "backpressure", "orderings", "prefetch", "random": selected = 1;
+      default: begin
+        fail($sformatf("unknown test %s", test));
+        finish_run();
+      end
     endcase
-    finish_run();
+  end
+
+  // Start each run from a process of its own. Verilator inlines every task into the process that
+  // calls it, and one C++ function holding all runs has more lambdas than g++ 12 can number apart.
+  initial begin
+    wait (selected);
+    if (test == "workload") begin
+      test_workload();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (selected);
+    if (test == "reset_clk") begin
+      test_reset_clk();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (selected);
+    if (test == "reset_reg") begin
+      test_reset_reg();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (selected);
+    if (test == "errors") begin
+      test_errors();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (selected);
+    if (test == "backpressure") begin
+      test_backpressure();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (selected);
+    if (test == "orderings") begin
+      test_orderings();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (selected);
+    if (test == "prefetch") begin
+      test_prefetch();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (selected);
+    if (test == "random") begin
+      test_random();
+      finish_run();
+    end
   end
 
 endmodule
