@@ -9,7 +9,8 @@ LEVELS := ptw_slice ptw
 
 include tools/tools.mk
 include flow/flow.mk
--include model/model.mk
+include tools/checks.mk
+include model/model.mk
 
 .PHONY: help ci check-lock check-bench check-early signoff
 
@@ -19,7 +20,7 @@ help:
 	@echo "make signoff     every level from RTL to GDS, then the sign-off runs"
 
 # Landing checks
-ci: check-lock check-bench ci-flow ci-equivalence ci-floorplan-check check-early
+ci: check-lock check-bench ci-flow ci-equivalence ci-floorplan-check ci-floorplan-check-fails check-early ci-own
 
 check-lock:
 	signoff lock
@@ -31,3 +32,17 @@ check-bench:
 check-early: ci-flow
 	signoff run signoff/ptw_slice.toml --early $(SLICE_EARLY_DEF)
 	signoff run signoff/ptw.toml --early $(TOP_EARLY_NETLIST)
+
+# The project's own checks that need no layout, and their bad inputs
+ci-own: check-reset-x check-reset-x-fails check-scan-fails check-limits-fails
+
+# Every level from RTL to GDS, then sign-off and the project's own checks
+# Each step runs even when an earlier sign-off run fails, and the target fails at the end.
+signoff:
+	$(MAKE) final-slice views-slice
+	$(MAKE) final-top
+	status=0; \
+	signoff run signoff/ptw_slice.toml || status=1; \
+	signoff run signoff/ptw.toml || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
