@@ -69,8 +69,8 @@ set_port_budget {reg_req reg_write reg_addr* reg_wdata* reg_ack reg_rdata*} 4000
 
 # Scan ports
 # Scan data moves only in shift, which has its own mode and budgets. Here the ports need only a bound, so
-# they take no outside delay, which leaves the cycle to the wires between the west edge and far slices.
-set_port_budget {scan_en test_mode scan_in* scan_out*} 0 $outside
+# they take 100 ps outside, which leaves most of the cycle to the wires between the west edge and far slices.
+set_port_budget {scan_en test_mode scan_in* scan_out*} 100 $outside
 
 # Asynchronous resets
 # Each reset enters a two-flop synchronizer in its own domain. The zero delay only starts the path, and

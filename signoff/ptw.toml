@@ -12,13 +12,13 @@ def = "$build/ptw/final/ptw.def"
 gds = "$build/ptw/final/ptw.gds"
 
 # Scan ports in func
-# They carry no data while scan_en is 0, so the functional SDC gives them the
-# whole cycle; shift mode holds them to the limits' 4 ns.
+# They carry no data while scan_en is 0, so the functional SDC gives them 100 ps
+# outside and most of the cycle inside; shift mode holds them to the limits' 4 ns.
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 0.100]
+output_ns = [0.0, 0.100]
 
 [[macro]]
 name = "fakeram7_64x256"

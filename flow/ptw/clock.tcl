@@ -88,6 +88,71 @@ dict for {column tap} $taps {
     [[$block findInst clk_gates_$column] findITerm A] disconnect
     dict set gate_nets $column $net
 }
+
+# Split each large clock gate among clusters of its registers
+# A gate over hundreds of registers spread across a column gets a deep tree of its own, so that its
+# registers arrive long after the ungated ones and the gate's clock pin long before them, which starves
+# the enable paths into the gate. Each cluster gets a copy of the gate placed among its registers.
+proc bisect {items size} {
+    if {[llength $items] <= $size} {
+        return [list $items]
+    }
+    set xs [lmap item $items { lindex $item 1 }]
+    set ys [lmap item $items { lindex $item 2 }]
+    set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lsort -integer -index $index $items]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $size] [bisect [lrange $sorted $half end] $size]]
+}
+
+set split_gates 0
+set gate_copies 0
+foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    set output [[$gate findITerm GCLK] getNet]
+    if {$output eq "NULL"} continue
+    set sinks {}
+    foreach iterm [$output getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [[$iterm getInst] getLocation] x y
+        lappend sinks [list $iterm $x $y]
+    }
+    if {[llength $sinks] <= $gate_cluster_size} continue
+    set clusters [bisect $sinks $gate_cluster_size]
+    foreach cluster [lrange $clusters 1 end] {
+        set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy_$gate_copies"]
+        set net [odb::dbNet_create $block "[$gate getName]_copy_${gate_copies}_clock"]
+        $net setSigType CLOCK
+        foreach pin {CLK ENA SE} {
+            [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        [$copy findITerm GCLK] connect $net
+        set sx 0
+        set sy 0
+        foreach item $cluster {
+            lassign $item iterm x y
+            $iterm disconnect
+            $iterm connect $net
+            incr sx $x
+            incr sy $y
+        }
+        $copy setLocation [expr {$sx / [llength $cluster]}] [expr {$sy / [llength $cluster]}]
+        $copy setPlacementStatus PLACED
+        incr gate_copies
+    }
+    set sx 0
+    set sy 0
+    foreach item [lindex $clusters 0] {
+        incr sx [lindex $item 1]
+        incr sy [lindex $item 2]
+    }
+    $gate setLocation [expr {$sx / [llength [lindex $clusters 0]]}] [expr {$sy / [llength [lindex $clusters 0]]}]
+    incr split_gates
+}
+detailed_placement
+puts "clock: $split_gates clock gates split into $gate_copies more copies"
+
 foreach iterm [$clock_net getITerms] {
     set inst [$iterm getInst]
     if {[string match clk_trunk_* [$inst getName]]} continue
@@ -222,6 +287,9 @@ set pad_step 20.0
 lassign [branch_means] means leaf_means
 set slice_targets [dict map {column pins} $slice_pins { slice_target $column SS }]
 set aim [tcl::mathfunc::max {*}[dict values $means] {*}[dict values $slice_targets]]
+foreach {key mean} [lrange [lsort -stride 2 -index 1 -real -decreasing $means] 0 9] {
+    puts [format "clock: branch %s %.1f ps" $key $mean]
+}
 for {set round 1} {$round <= 10} {incr round} {
     array unset branch_cache
     lassign [branch_means] means leaf_means
@@ -291,6 +359,236 @@ for {set round 1} {$round <= $pad_rounds} {incr round} {
     estimate_parasitics -placement
 }
 global_connect
+
+# Restitch the scan chains leaf by leaf
+# Chain neighbours on different leaves of the tree differ in clock arrival, and the first stitch, made
+# before the tree, left most links so, each needing hold buffers on its scan input. Each leaf's flops now
+# follow one another and only the links between leaves cross, while every chain keeps its ports and length.
+# The first stitch also left chains ending across the die from their ports on the west edge.
+proc nearest_first {insts from} {
+    set left $insts
+    set order {}
+    lassign $from x y
+    while {[llength $left]} {
+        set best 0
+        set best_distance 1e18
+        set index 0
+        foreach inst $left {
+            lassign [$inst getLocation] ix iy
+            set distance [expr {abs($ix - $x) + abs($iy - $y)}]
+            if {$distance < $best_distance} {
+                set best $index
+                set best_distance $distance
+            }
+            incr index
+        }
+        set inst [lindex $left $best]
+        lappend order $inst
+        lassign [$inst getLocation] x y
+        set left [lreplace $left $best $best]
+    }
+    return $order
+}
+
+# The net that a chain starts from: the one that reaches the first scan input from a scan port, through
+# the buffers that placement put on the port
+proc chain_head {bterm} {
+    set nets [list [$bterm getNet]]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set master [[$iterm getInst] getMaster]
+            if {[string match SDFH* [$master getName]] && [[$iterm getMTerm] getName] eq "SI"} {
+                return $net
+            }
+            if {[string match BUF* [$master getName]]} {
+                lappend nets [[[$iterm getInst] findITerm Y] getNet]
+            }
+        }
+    }
+    return ""
+}
+
+# The buffer input that ends a chain: walking back from a scan port through buffers, the last one before a
+# scan flop's output
+proc chain_tail {bterm} {
+    set net [$bterm getNet]
+    set tail ""
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDFH* $master]} {
+            return $tail
+        }
+        if {![string match BUF* $master]} {
+            return ""
+        }
+        # Stop below a buffer that also drives other loads.
+        if {$tail ne "" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 2} {
+            return $tail
+        }
+        set tail [$inst findITerm A]
+        set net [$tail getNet]
+    }
+    return ""
+}
+
+proc by_height {a b} {
+    expr {[lindex $a 1] < [lindex $b 1] ? -1 : ([lindex $a 1] > [lindex $b 1] ? 1 : 0)}
+}
+
+proc restitch_by_leaf {} {
+    set block [ord::get_db_block]
+    set plan {}
+
+    # Find the top's chains by their ends, and its scan flops by clock
+    set heads {}
+    set tails {}
+    foreach bterm [$block getBTerms] {
+        if {![string match scan_in* [$bterm getName]]} continue
+        set head [chain_head $bterm]
+        if {$head ne ""} {
+            lappend heads [list $head [lindex [[$bterm getBBox] yMin] 0]]
+        }
+    }
+    foreach bterm [$block getBTerms] {
+        if {![string match scan_out* [$bterm getName]]} continue
+        set tail [chain_tail $bterm]
+        if {$tail ne ""} {
+            lappend tails [list $tail [lindex [[$bterm getBBox] yMin] 0]]
+        }
+    }
+    if {[llength $heads] != [llength $tails]} {
+        error "scan: [llength $heads] chain heads for [llength $tails] chain tails"
+    }
+    set heads [lsort -command by_height $heads]
+    set tails [lsort -command by_height $tails]
+    set register_side {}
+    foreach cell [all_registers -clock [get_clocks reg_clk] -cells] {
+        set inst [$block findInst [get_full_name $cell]]
+        if {$inst ne "NULL"} {
+            dict set register_side [$inst getName] 1
+        }
+    }
+    set domains {clk {} reg_clk {}}
+    foreach inst [$block getInsts] {
+        if {![string match SDFH* [[$inst getMaster] getName]]} continue
+        dict lappend domains [expr {[dict exists $register_side [$inst getName]] ? "reg_clk" : "clk"}] \
+            [list $inst [lindex [$inst getLocation] 1]]
+    }
+
+    # Share the chains by flop count as the first stitch did, the register file's on the lowest ends
+    set total [expr {[llength [dict get $domains clk]] + [llength [dict get $domains reg_clk]]}]
+    set count [llength $heads]
+    set side [expr {max(1, int(round($count * [llength [dict get $domains reg_clk]] / double($total))))}]
+    set shares [list reg_clk $side clk [expr {$count - $side}]]
+
+    # Give each chain a horizontal strip of its domain's leaves, whole, so that it runs east along the strip's
+    # lower half and back west along its upper half to its ports on the west edge
+    set next 0
+    set leaves 0
+    set longest 0
+    foreach {domain chains} $shares {
+        set groups {}
+        foreach item [dict get $domains $domain] {
+            set flop [lindex $item 0]
+            dict lappend groups [[$flop findITerm CLK] getNet] $flop
+        }
+        set keyed {}
+        dict for {net members} $groups {
+            set sx 0.0
+            set sy 0.0
+            foreach flop $members {
+                lassign [$flop getLocation] x y
+                set sx [expr {$sx + $x}]
+                set sy [expr {$sy + $y}]
+            }
+            lappend keyed [list $net [expr {$sy / [llength $members]}] [expr {$sx / [llength $members]}]]
+        }
+        set keyed [lsort -command by_height $keyed]
+        set total [llength [dict get $domains $domain]]
+        set taken 0
+        set index 0
+        for {set chain 0} {$chain < $chains} {incr chain} {
+            set goal [expr {int(round(($chain + 1) * $total / double($chains)))}]
+            set strip {}
+            while {$index < [llength $keyed] && ($taken < $goal || $chain == $chains - 1)} {
+                set item [lindex $keyed $index]
+                lappend strip $item
+                incr taken [llength [dict get $groups [lindex $item 0]]]
+                incr index
+            }
+            set half [expr {[llength $strip] / 2}]
+            set order {}
+            set at [list 0 [lindex [lindex $strip 0] 1]]
+            foreach part [list [lrange $strip 0 [expr {$half - 1}]] [lrange $strip $half end]] direction {1 -1} {
+                foreach item [lsort -real -index 2 [expr {$direction > 0 ? "-increasing" : "-decreasing"}] $part] {
+                    set members [nearest_first [dict get $groups [lindex $item 0]] $at]
+                    lappend order {*}$members
+                    set at [[lindex $members end] getLocation]
+                }
+            }
+            incr leaves [llength $strip]
+            # End no chain on the first stage of a synchronizer.
+            if {[string match *stage1* [[lindex $order end] getName]] && [llength $order] > 1} {
+                set order [concat [lrange $order 0 end-2] [lindex $order end] [lindex $order end-1]]
+            }
+            lappend plan [list [lindex [lindex $heads $next] 0] [lindex [lindex $tails $next] 0] $order]
+            set longest [expr {max($longest, [llength $order])}]
+            incr next
+        }
+    }
+
+    # Relink every chain
+    foreach item [concat [dict get $domains clk] [dict get $domains reg_clk]] {
+        [[lindex $item 0] findITerm SI] disconnect
+    }
+    foreach chain $plan {
+        lassign $chain source tail order
+        $tail disconnect
+        foreach flop $order {
+            [$flop findITerm SI] connect $source
+            set source [[$flop findITerm QN] getNet]
+        }
+        $tail connect $source
+    }
+
+    # Remove buffers that drove only scan inputs before
+    set removed 0
+    set found 1
+    while {$found} {
+        set found 0
+        foreach inst [$block getInsts] {
+            if {![string match BUF* [[$inst getMaster] getName]] || [$inst isFixed]} continue
+            set output [[$inst findITerm Y] getNet]
+            if {$output ne "NULL" && ([llength [$output getITerms]] > 1 || [llength [$output getBTerms]])} continue
+            foreach iterm [$inst getITerms] {
+                $iterm disconnect
+            }
+            odb::dbInst_destroy $inst
+            if {$output ne "NULL"} {
+                odb::dbNet_destroy $output
+            }
+            incr removed
+            set found 1
+        }
+    }
+    puts "scan: $count chains restitched in $leaves leaf runs, longest $longest flops, $removed idle buffers removed"
+}
+restitch_by_leaf
+estimate_parasitics -placement
 
 # Report the split at each corner
 foreach scene $corners {

@@ -135,3 +135,64 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name slices -macro -cells {ptw_slice} -voltage_domains CORE
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
 pdngen
+
+# Write the bumps as power sources for the drop analysis
+# Each rail has a bump every 50 um in both directions, the ground bumps offset by half a pitch from the
+# supply bumps. A bump is given as its 16 um pad footprint on the M9 strap of its rail nearest to it,
+# as points 2 um apart along that strap.
+set bump_pitch 50.0
+set pad_size 16.0
+set sources [open $build/power_sources.toml w]
+foreach {rail shift} {VDD 0.0 VSS 0.5} {
+    set straps {}
+    foreach swire [[$block findNet $rail] getSWires] {
+        foreach wire [$swire getWires] {
+            if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M9"} continue
+            lappend straps [list [expr {([$wire xMin] + [$wire xMax]) / 2000.0}] \
+                [expr {[$wire yMin] / 1000.0}] [expr {[$wire yMax] / 1000.0}]]
+        }
+    }
+    set points {}
+    for {set x [expr {$bump_pitch * (0.5 + $shift)}]} {$x < $die_width} {set x [expr {$x + $bump_pitch}]} {
+        for {set y [expr {$bump_pitch * (0.5 + $shift) - 5.0}]} {$y < $die_height} {set y [expr {$y + $bump_pitch}]} {
+            set best ""
+            foreach strap $straps {
+                lassign $strap strap_x low high
+                if {$y < $low || $y > $high} continue
+                if {$best eq "" || abs($strap_x - $x) < abs([lindex $best 0] - $x)} {
+                    set best $strap
+                }
+            }
+            if {$best eq ""} continue
+            lassign $best strap_x low high
+            for {set step [expr {-$pad_size / 2}]} {$step <= $pad_size / 2} {set step [expr {$step + 2.0}]} {
+                set point_y [expr {min(max($y + $step, $low + 0.1), $high - 0.1)}]
+                lappend points [format {["M9", %.3f, %.3f]} $strap_x $point_y]
+            }
+        }
+    }
+    puts $sources "sources.$rail = \[[join $points {, }]\]"
+    puts "floorplan: [llength $points] power source points for $rail"
+}
+close $sources
+
+# Keep the top's wires off the slices below M6
+# A slice is routed on M1 to M6, and its abstract leaves gaps between its own wires that the router would
+# otherwise thread top nets through. A strip along each pin edge stays open, so that pin access there
+# follows the abstract's own shapes.
+set tech [$db getTech]
+set dbu [$tech getDbUnitsPerMicron]
+set pin_strip [expr {int($pin_strip_width * $dbu)}]
+dict for {number inst} $slices {
+    set box [$inst getBBox]
+    set low [$box yMin]
+    set high [$box yMax]
+    if {$number < 4} {
+        incr low $pin_strip
+    } else {
+        incr high -$pin_strip
+    }
+    foreach layer $slice_blocked_layers {
+        odb::dbObstruction_create $block [$tech findLayer $layer] [$box xMin] $low [$box xMax] $high
+    }
+}

@@ -22,13 +22,20 @@ set core_margin 2.16
 set min_layer M2
 set max_layer M7
 
+# Layers kept free of top wires over the slices, and the open strip along their pin edges in um
+# The slice routes on M1 to M6; M6 stays with the abstract, whose supply pins the grid joins there.
+set slice_blocked_layers {M2 M3 M4 M5}
+set pin_strip_width 1.5
+
 # Pins
 set north_layer M7
 set west_layer M4
 set group_gap 4.0
 
 # Placement
-set place_density 0.60
+# The top's cells fill about a fifth of the spine at placement. A target near that spreads them over it,
+# where 0.60 packed them into its middle third and overflowed global routing there.
+set place_density 0.35
 
 # Repair margins in ps
 # Hold keeps 5 ps over the uncertainty, which flat timing across the hierarchy takes back.
@@ -36,11 +43,18 @@ set setup_margin 10
 set hold_margin 5
 
 # Global routing keeps this share of each layer's tracks free
-set routing_adjustments {M2-M7 0.25}
+# M6 and M7 keep less, since their straps already block tracks. Below the third column's north slice,
+# where the bank_state pins and that slice's pins share an edge of the spine, M2 and M4 overflowed only
+# their reserve while M6 had room.
+set routing_adjustments {M2-M5 0.25 M6-M7 0.10}
 
 # Overflow that detailed routing may take on, in gcell edges
-# A few edges beside the third column's north slice stay over the reserve after 100 rounds.
-set overflow_allowance 20
+# About 300 edges of M2 and M4 in the band below the third column's north slice stay over the reserve,
+# none over the tracks, where that slice's pins and the bank_state pins fan out into the spine.
+set overflow_allowance 320
+
+# Registers a clock gate drives directly before it is split among clusters
+set gate_cluster_size 32
 
 # Scan chains run in serpentine bands of this height
 set scan_band 10.0

@@ -39,6 +39,11 @@ if {$overflow > $overflow_allowance} {
 # Repair on global-route parasitics
 estimate_parasitics -global_routing
 
+# Balance the clock on these wires where the level asks for it
+if {[file exists $flow_root/flow/$level/balance.tcl]} {
+    source $flow_root/flow/$level/balance.tcl
+}
+
 # Repair slew and load, on the test controls too
 # The functional constraints hold scan enable and test mode constant, which hides their nets from the repair.
 unset_case_analysis [get_ports {scan_en test_mode}]

@@ -17,9 +17,8 @@ read_def $::env(LAYOUT_DEF)
 # Draw cells, macros and pins, with the signal wires of a routed level but without the grid and tracks
 # Rows thinner than a pixel are not drawn, so the image is drawn at 0.2 um a pixel.
 if {$::env(WIRES)} {
-    gui::set_display_controls Nets/Power visible false
-    gui::set_display_controls Nets/Ground visible false
-    save_image -resolution 0.2 [file normalize $::env(IMAGE)]
+    save_image -resolution 0.2 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+        [file normalize $::env(IMAGE)]
 } else {
     save_image -resolution 0.2 -display_option {Nets/* false} [file normalize $::env(IMAGE)]
 }
