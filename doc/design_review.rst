@@ -10,9 +10,11 @@ it. High severity marks wrong data, a hang or a missed limit, and medium marks
 a lost target figure or a case that needs more than one fault to occur.
 
 The covering runs are the testbench runs (``workload``, ``reset_clk``,
-``reset_reg``, ``errors``, ``backpressure`` and ``orderings``), the two
-protocol models and the flow's own checks. No covering run has been
-confirmed for any row yet, so every entry in the last column is planned.
+``reset_reg``, ``errors``, ``backpressure``, ``orderings`` and ``prefetch``),
+the two protocol models and the project's own checks. The last column says
+what was run and what is still missing. The bench results are from the runs
+at commit 6a8ac65, in Verilator through sign-off and in the four-state
+simulator.
 
 .. list-table::
    :header-rows: 1
@@ -33,8 +35,9 @@ confirmed for any row yet, so every entry in the last column is planned.
        lookup matches two ways.
      - A prediction is prefetched only when its line is neither cached nor
        outstanding, and a fill for a line that is already cached is dropped.
-     - ``workload`` (``warm_batch_cycles``), and an assertion in every run that
-       no set holds one line in two ways (planned)
+     - ``workload`` passes with 38 to 39 warm-batch cycles in the four-state
+       simulator (seeds 1 to 3), and the slice's assertion that no set holds one
+       line in two ways runs in every bench run
    * - DR-2
      - high
      - Walk A's line R is filled in cycle t, which wakes A and frees its entry.
@@ -43,8 +46,9 @@ confirmed for any row yet, so every entry in the last column is planned.
        and B never completes.
      - Stage 1 compares its line with the line in the fill register and takes
        a match as a hit one cycle later.
-     - pipeline model, and ``orderings`` with two walks of one root whose
-       second step arrives in the fill cycle (planned)
+     - pipeline model (``FILL_REGISTER_COMPARE``), and ``orderings``, which
+       sweeps a second walk of one root from 8 cycles before to 8 after the
+       fill cycle. Both pass
    * - DR-3
      - high
      - The half-line banks are single-port SRAMs without a write mask. A step
@@ -57,8 +61,8 @@ confirmed for any row yet, so every entry in the last column is planned.
        leaf merges its tombstone into the half line read in stage 2 and writes
        it back in stage 4, in a bank cycle that issue leaves free for it (see
        DR-11), with a bypass for later steps on that half line.
-     - pipeline model, and ``orderings`` with a fill and a step on one set in
-       one cycle and with two leaf writes to one half line (planned)
+     - pipeline model, and ``orderings`` with a fill and steps on one set and
+       with two and three leaf writes to one half line. Both pass
    * - DR-4
      - high
      - A back-invalidate with tag 0 is out when ``rst_n`` alone is pulsed.
@@ -71,7 +75,8 @@ confirmed for any row yet, so every entry in the last column is planned.
        are dropped, and ``cmd_ready`` stays 0 after ``rst_n`` until those tags
        have drained.
      - ``reset_clk`` with reads and back-invalidates outstanding at ``rst_n``,
-       then a command in the first cycle after the reset (planned)
+       then a command in the first cycle after the reset, and the message
+       model (``DRAIN_TAGS_AFTER_RESET``). Both pass
    * - DR-5
      - high
      - The SRAMs draw 22 mW a slice in strips along the north and south edges,
@@ -82,8 +87,8 @@ confirmed for any row yet, so every entry in the last column is planned.
        go to sign-off as pad footprints on the M9 straps, M8 and M9 straps are
        densest over the SRAM strips, and a top IR estimate at the floorplan
        confirms the grid.
-     - IR estimate at the top's floorplan, then the sign-off IR check at both
-       levels (planned)
+     - sign-off's IR check of the slice (0.42% against 0.6%). The top's
+       floorplan estimate and its sign-off IR check have not been run
    * - DR-6
      - high
      - The tree builder does not balance gated branches below fixed tap nets,
@@ -94,7 +99,9 @@ confirmed for any row yet, so every entry in the last column is planned.
        registers flat and pads the early branches on their leaf nets until the
        skew split holds. Skew is the spread of arrival at registers that
        exchange data, at each corner.
-     - the flat skew script after the top's clock tree, and sign-off (planned)
+     - the project's skew script on placed data with estimated wires: 49.3 ps
+       in all, but 32.0 ps between top registers and slices against 30. Not
+       yet run on sign-off's extraction
    * - DR-7
      - medium
      - Batch N holds all 32 invalidate tracker entries for about 400 cycles.
@@ -103,7 +110,7 @@ confirmed for any row yet, so every entry in the last column is planned.
        against 48.
      - A batch starts its argument fetch only when the tracker can reserve an
        entry for each of its walks.
-     - ``workload`` with batches back to back (planned)
+     - ``workload``, five warm batches back to back, passes
    * - DR-8
      - medium
      - Context 3 of a slice waits on a miss with its clock gate closed. The
@@ -111,8 +118,9 @@ confirmed for any row yet, so every entry in the last column is planned.
        through the reset. The slice then runs a context short, or an old
        response finishes a stale walk.
      - The slice reset opens every clock gate while it is asserted.
-     - ``reset_clk`` with ``rst_n`` alone in mid-traffic, then a batch that
-       needs every context, and the four-state reset simulation (planned)
+     - ``reset_clk``, ``rst_n`` alone in mid-traffic and then a batch that
+       uses every context of four slices, and the four-state reset check. Both
+       pass
    * - DR-9
      - medium
      - The predictor SRAM is 32 bits wide, while a child line address has 34
@@ -121,8 +129,8 @@ confirmed for any row yet, so every entry in the last column is planned.
      - An entry holds the low 32 bits of the line address and takes the upper
        two from the parent's line, which gives a 256 GB reach. The 256 valid
        bits are flops beside the SRAM, cleared by reset and by a flush.
-     - the four-state reset simulation, and ``orderings`` with a child outside
-       the parent's 256 GB reach (planned)
+     - the four-state reset check, and ``prefetch`` with a child outside the
+       parent's 256 GB reach, which must cause no read. Both pass
    * - DR-10
      - high
      - The host holds a modified copy of a leaf line. The block writes the
@@ -131,8 +139,8 @@ confirmed for any row yet, so every entry in the last column is planned.
      - No change to the block. A rule of use: the host writes back every
        modified tree line before the command and stores to none of them until
        the batch completes.
-     - an assertion in the testbench's host model in every run, and the message
-       model (planned)
+     - an assertion in the bench's host model in every run, and the message
+       model. Both pass
    * - DR-11
      - high
      - A leaf step with a tombstone of 0 merges it, and a later step takes the
@@ -147,9 +155,11 @@ confirmed for any row yet, so every entry in the last column is planned.
        fill replaces that way first, the write-back is dropped from the cache,
        and the memory write still goes out. Each walk makes exactly one write
        and one record.
-     - pipeline model, ``orderings`` with a fill in a leaf step's write-back
-       cycle and a tombstone of 0, and a check in every run of one write and
-       one record per walk (planned)
+     - pipeline model (``HOLD_MERGED_LEAF``), ``orderings`` with two and
+       three leaf writes to one half line and tombstones of 0, and the bench's
+       check in every run of one write and one record per walk. All pass. The
+       bench has no case that forces a fill into a leaf step's write-back
+       cycle
    * - DR-12
      - high
      - ``rst_n`` falls asynchronously in the cycle in which ``rdreq_*``
@@ -159,8 +169,8 @@ confirmed for any row yet, so every entry in the last column is planned.
      - Both resets are synchronized on assertion and release, and all logic
        resets synchronously. The scoreboards keep running through ``rst_n`` and
        set a bit only in the cycle in which the request is accepted.
-     - ``reset_clk`` and ``reset_reg`` with the resets at random phases against
-       traffic, and the four-state reset simulation (planned)
+     - ``reset_clk``, ``reset_reg`` and the four-state reset check pass. The
+       resets are applied at fixed phases, not random ones
    * - DR-13
      - high
      - With registers on both sides of the slice boundary, the sender sees
@@ -169,18 +179,19 @@ confirmed for any row yet, so every entry in the last column is planned.
      - Ready is advance notice. Every valid cycle is a transfer, and the
        receiver keeps ready at 1 only while more than ``SKID`` = 4 entries of
        its queue are free.
-     - ``backpressure`` with ``wr_ready``, ``cpl_ready`` and ``rdreq_ready``
-       low in long and short bursts, and an assertion at every slice boundary
-       that no record arrives at a full receiver (planned)
+     - ``backpressure`` with random stalls on every ready passes, and the
+       slice asserts that its walk queue never overflows. The top's receive
+       queues have no such assertion yet
    * - DR-14
      - medium
      - A predictor entry trained under a larger window names a line beyond
        the present window, and its prefetch reads memory outside it.
      - The complete predicted line address is checked against the window
        before the request, and a prediction outside it is dropped.
-     - ``errors`` with the window reduced between batches after the predictor
-       has trained, and an assertion in every run that each slice read lies
-       inside the window (planned)
+     - ``prefetch`` with a prediction inside the reach and past the window
+       end, which must cause no read, and a control that widens the window and
+       sees the read. It passes. The per-run assertion that every slice read
+       lies inside the window is not written
    * - DR-15
      - high
      - A walk's tombstone merge into line R is in the slice, and its masked
@@ -193,5 +204,7 @@ confirmed for any row yet, so every entry in the last column is planned.
        line is still inside it, and the top holds a column's read candidate
        while a write of that line from the same slice has not been accepted on
        ``wr_*``. Assertions at both levels check the order.
-     - ``orderings`` with ``wr_ready`` held low while R is replaced and read
-       again (planned)
+     - assertions in the slice and in the top in every bench run, and the
+       message model (``HOLD_READ_BEHIND_WRITE``). The bench has no directed
+       case with ``wr_ready`` held low while the line is replaced and read
+       again
