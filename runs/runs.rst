@@ -72,7 +72,27 @@ standard-cell area of the level's own logic.
      - 5 to 8 edges over the reserve
      - 0
      - 5,337
+   * - `slice-hold-margin`_
+     - ptw_slice
+     - GDS, whole sign-off run
+     - +26.9 (flow)
+     - 0
+     - -4.3 (FF) before, +10.6 (flow) after
+     - 
+     - 0
+     - 
+   * - `top-first-route`_ (run D)
+     - ptw
+     - GDS, partial sign-off run
+     - +27.8
+     - 0
+     - +22.6 (SS)
+     - 265 edges over the reserve, none short of tracks
+     - 22
+     - 16,646
 
 .. _synthesis-walkers: synthesis-walkers.rst
 .. _first-placement: first-placement.rst
 .. _slice-first-signoff: slice-first-signoff.rst
+.. _slice-hold-margin: slice-hold-margin.rst
+.. _top-first-route: top-first-route.rst
