@@ -90,9 +90,19 @@ standard-cell area of the level's own logic.
      - 265 edges over the reserve, none short of tracks
      - 22
      - 16,646
+   * - `slice-second-signoff`_
+     - ptw_slice
+     - GDS, whole sign-off run
+     - +38.4
+     - 0
+     - +9.7
+     - 
+     - 0
+     - 5,428
 
 .. _synthesis-walkers: synthesis-walkers.rst
 .. _first-placement: first-placement.rst
 .. _slice-first-signoff: slice-first-signoff.rst
 .. _slice-hold-margin: slice-hold-margin.rst
 .. _top-first-route: top-first-route.rst
+.. _slice-second-signoff: slice-second-signoff.rst
