@@ -25,11 +25,11 @@ had whole sign-off runs; the top has had part of one. The RTL is not frozen yet.
 | item | state |
 |---|---|
 | specification, review table, protocol models | written; both models pass (`make model`) |
-| RTL of both levels | complete; 22,622 slice cells and 46,072 top cells after synthesis |
+| RTL of both levels | complete; 23,004 slice cells and 46,072 top cells after synthesis |
 | testbench | nine runs, all pass in Verilator and in the four-state simulator |
 | slice layout | routed, filled, GDS and timing views |
 | top layout | routed, GDS with the slices merged; 22 router markers left on the power grid |
-| sign-off, slice | whole runs; the open items are listed in `signoff/pending` |
+| sign-off, slice | whole run: 25 checks pass; gatesim (bench's all-ones start) and mutants (63%) fail |
 | sign-off, top | slack, electrical and clocks in part; no whole run yet |
 | RTL freeze | not declared |
 
@@ -37,31 +37,28 @@ Every known miss stands in `signoff/pending` with its figure and reason.
 
 ## Targets and results
 
-Figures come from the runs named in the last column: `rev2` is the slice at
-commit 0fd74ff (whole sign-off run, `runs/slice-first-signoff.rst`), `top D`
-is the top's routed run at commit 4e5523e with its partial sign-off run, and
+Figures come from the runs named in the last column: `slice` is the slice's
+whole sign-off run on its layout at commit 9f8542d
+(`runs/slice-second-signoff.rst`), `top D` is the top's routed layout at
+commit 4e5523e with its partial sign-off run (`runs/top-first-route.rst`), and
 `bench` is the testbench at commit 6a8ac65.
 
 | target | limit | ptw_slice | ptw | run |
 |---|---|---|---|---|
-| setup at SS, 35 ps uncertainty, 5% OCV | >= 0 | +93.1 ps | +27.8 ps (func) | rev2, top D |
-| hold at SS and FF, 5 ps | >= 0 | +6.3 ps (FF) | +22.6 ps (func SS); FF not finished | rev2, top D |
-| setup in shift, 10 ns | >= 0 | +5.6 ns | 2 ports of the reg_clk chain miss by 3.4 ns | rev2, top D |
-| hold in shift | >= 0 | +18.5 ps (SS) | +22.6 ps (SS) | rev2, top D |
-| data transition | 160 ps | pass | 140 ps worst | rev2, top D |
-| clock slew at registers (typical) | 60 ps | 29.8 ps | not measured | rev2 |
-| skew across the hierarchy | 100 ps | 27.3 ps inside a slice | 49.3 ps placed estimate, 32.0 top to slice against 30 | rev2, own script |
-| SLVT share of cells | 25% | 2.0% | 16.0% | rev2, top D |
-| hold buffers, share of cell area | 10% | 4.8% | 3.7% | rev2, top D |
+| setup at SS, 35 ps uncertainty, 5% OCV | >= 0 | +38.4 ps | +27.8 ps (func) | slice, top D |
+| hold at SS and FF, 5 ps uncertainty | >= 0 | +9.7 ps | +22.6 ps (func SS); FF not finished | slice, top D |
+| setup in shift, 10 ns | >= 0 | met | 2 ports of the reg_clk chain miss by 3.4 ns | slice, top D |
+| data transition | 160 ps | met | 140 ps worst | slice, top D |
+| clock slew at registers (typical) | 60 ps | 32.5 ps | not measured | slice |
+| skew across the hierarchy | 100 ps (40 in a slice) | 40.3 ps in the slice | 49.3 ps placed estimate, 32.0 top to slice against 30 | slice, own script |
+| SLVT share of cells | 25% | 2.4% | 16.0% | slice flow, top D |
+| hold buffers, share of cell area | 10% | 4.8% | 3.7% | first routed slice, top D |
 | scan chain length | 600 flops | 520 | 520 | own script, placed |
-| static IR drop | 0.6% slice, 2.4% top | 0.42% | not run | rev2 |
-| DRC and LVS | clean | pass | 22 router markers on VDD | rev2, top D |
-| warm batch of 32 four-level walks | 48 cycles | 38 to 39 | | bench (four-state simulator, seeds 1 to 3) |
-| cells after synthesis | 1.5 x 44,000 slice, 1.5 x 34,000 top | 22,622 | 46,072 own | rev2, top D |
-
-The slice's later run at commit 9fbf996 found 8 fill pin registers 4.3 ps
-short of hold at FF after routing; the slice's hold margin is now 12 ps, and
-the run on that layout is the next record.
+| static IR drop | 0.6% slice, 2.4% top | 0.42% (estimate: typical-only SRAM views) | not run | slice |
+| DRC and LVS | clean | pass | 22 router markers on VDD | slice, top D |
+| warm batch of 32 four-level walks | 48 cycles | 38 | | bench (Verilator, through sign-off) |
+| cells after synthesis | 1.5 x 44,000 slice, 1.5 x 34,000 top | 23,004 | 46,072 own | slice, top D |
+| mutants caught | 85% | 63% (19 of 30) | not run | slice |
 
 ## Building and testing
 
