@@ -152,7 +152,6 @@ module ptw_tb;
   // Monitor state
   int reset_low = 0;
   int since_reset = 0;
-  bit reset_acted = 0;
   bit drain_armed = 0;
   longint abort_due = -1;
   bit invalidate_owed_start = 0;
@@ -171,13 +170,13 @@ module ptw_tb;
   logic [63:0] previous_cpl = '0;
 
   // Reads and invalidates outstanding at the ports
-  bit read_open [256];
-  logic [33:0] read_line [256];
-  int read_batch [256];
-  bit read_old [256];
-  bit invalidate_open [32];
-  logic [33:0] invalidate_line [32];
-  bit invalidate_old [32];
+  bit read_open [256] = '{default: 0};
+  logic [33:0] read_line [256] = '{default: '0};
+  int read_batch [256] = '{default: -1};
+  bit read_old [256] = '{default: 0};
+  bit invalidate_open [32] = '{default: 0};
+  logic [33:0] invalidate_line [32] = '{default: '0};
+  bit invalidate_old [32] = '{default: 0};
   int line_reads_open [longint unsigned];
   longint line_read_accepted [longint unsigned];
   int foreign_reads = 0;

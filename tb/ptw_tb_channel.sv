@@ -27,7 +27,7 @@ module ptw_tb_channel (
   } response_t;
 
   response_t pending [$];
-  bit tag_busy [256];
+  bit tag_busy [256] = '{default: 0};
   longint unsigned cycle = 0;
   int reads = 0;
   int row_hits = 0;
@@ -47,7 +47,7 @@ module ptw_tb_channel (
     cycle++;
 
     // Take a read; its data is that of memory when the request is accepted
-    if (rdreq_valid && rdreq_ready) begin
+    if (reset_acted && rdreq_valid && rdreq_ready) begin
       response_t response;
       int latency;
       int bank;
@@ -73,7 +73,7 @@ module ptw_tb_channel (
     end
 
     // Apply a write
-    if (wr_valid && wr_ready) begin
+    if (reset_acted && wr_valid && wr_ready) begin
       bank_state[17 * bank_of(wr_addr) +: 17] <= {1'b1, row_of(wr_addr)};
       dram_write_masked(wr_addr, wr_mask, wr_data);
     end

@@ -12,8 +12,8 @@ module ptw_tb_host (
 
   import ptw_tb_pkg::*;
 
-  bit busy [32];
-  longint unsigned due [32];
+  bit busy [32] = '{default: 0};
+  longint unsigned due [32] = '{default: 0};
   longint unsigned cycle = 0;
 
   initial begin
@@ -28,7 +28,7 @@ module ptw_tb_host (
     cycle++;
 
     // Take a back-invalidate; the host never holds a modified copy of a tree line
-    if (bi_req_valid && bi_req_ready) begin
+    if (reset_acted && bi_req_valid && bi_req_ready) begin
       if (busy[bi_req_tag]) begin
         fail($sformatf("invalidate tag %0d reused while outstanding (line %h)", bi_req_tag, bi_req_addr));
       end

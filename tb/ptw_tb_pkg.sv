@@ -86,6 +86,10 @@ package ptw_tb_pkg;
   int channel_outstanding = 0;
   int host_outstanding = 0;
 
+  // Set by the monitor once the first rst_n has reached the logic. The models take no
+  // transfer before it, because a design that starts from a random state drives its ports at random.
+  bit reset_acted = 0;
+
   // Lines whose read responses are held until released
   bit held_line [longint unsigned];
 
@@ -405,22 +409,22 @@ package ptw_tb_pkg;
   endfunction
 
   // Batch table, indexed by batch id
-  bit batch_live [BATCHES];
-  int batch_sequence [BATCHES];
-  int batch_walks [BATCHES];
-  longint unsigned batch_first_line [BATCHES];
-  bit batch_flush [BATCHES];
-  int batch_records [BATCHES];
-  bit [15:0] batch_fetched [BATCHES];
-  longint batch_last_argument [BATCHES];
-  longint batch_last_write [BATCHES];
-  bit batch_measure [BATCHES];
-  argument_t walk_argument [BATCHES][WALKS];
-  int walk_choices [BATCHES][WALKS];
-  outcome_t walk_choice [BATCHES][WALKS][CHOICES];
-  bit walk_recorded [BATCHES][WALKS];
-  bit walk_written [BATCHES][WALKS];
-  longint walk_write_cycle [BATCHES][WALKS];
+  bit batch_live [BATCHES] = '{default: 0};
+  int batch_sequence [BATCHES] = '{default: 0};
+  int batch_walks [BATCHES] = '{default: 0};
+  longint unsigned batch_first_line [BATCHES] = '{default: 0};
+  bit batch_flush [BATCHES] = '{default: 0};
+  int batch_records [BATCHES] = '{default: 0};
+  bit [15:0] batch_fetched [BATCHES] = '{default: 0};
+  longint batch_last_argument [BATCHES] = '{default: -1};
+  longint batch_last_write [BATCHES] = '{default: -1};
+  bit batch_measure [BATCHES] = '{default: 0};
+  argument_t walk_argument [BATCHES][WALKS] = '{default: '{default: '0}};
+  int walk_choices [BATCHES][WALKS] = '{default: '{default: 0}};
+  outcome_t walk_choice [BATCHES][WALKS][CHOICES] = '{default: '{default: '{default: '0}}};
+  bit walk_recorded [BATCHES][WALKS] = '{default: '{default: 0}};
+  bit walk_written [BATCHES][WALKS] = '{default: '{default: 0}};
+  longint walk_write_cycle [BATCHES][WALKS] = '{default: '{default: -1}};
 
   int sequence_next = 0;
   int live_batches = 0;
