@@ -21,7 +21,10 @@ The gatesim failures come from the bench, not the netlists: the random starts
 pass, and the all-ones start fails at cycle 4 with a read tag "reused while
 outstanding" and later with memory words of all ones. The channel model
 judges requests before reset has acted, and the bench's memory image is not
-cleared at start.
+cleared at start. With the models gated on the first reset and every table
+cleared at start (commit 668fb7c), ``--only gatesim`` on the same layout
+passes all 36 gate-level runs, synthesized and final, from three random
+starts and from all ones.
 
 The surviving mutants are in the bank's write-buffer drain and install
 matching, the victim rotation, the root window compare, the outstanding

@@ -29,7 +29,7 @@ had whole sign-off runs; the top has had part of one. The RTL is not frozen yet.
 | testbench | nine runs, all pass in Verilator and in the four-state simulator |
 | slice layout | routed, filled, GDS and timing views |
 | top layout | routed, GDS with the slices merged; 22 router markers left on the power grid |
-| sign-off, slice | whole run: 25 checks pass; gatesim (bench's all-ones start) and mutants (63%) fail |
+| sign-off, slice | whole run: 25 checks pass, mutants fail (63%); gatesim failed on the bench's all-ones start and passes with the corrected bench (`--only gatesim` on the same layout) |
 | sign-off, top | slack, electrical and clocks in part; no whole run yet |
 | RTL freeze | not declared |
 
