@@ -14,7 +14,7 @@ from collections import defaultdict, deque
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import netlist  # noqa: E402
-from flat_timing import MISFIT, check_hierarchy, pairs  # noqa: E402
+from flat_timing import MISFIT, check_hierarchy, pairs, parasitics_paths  # noqa: E402
 
 SEQUENTIAL = re.compile(r"^(SDFH|DFF|DHL|DLL|ICG|fakeram)")
 CLOCK_PINS = {"CLK", "clk"}
@@ -262,15 +262,9 @@ def main():
             limits = tomllib.load(stream)["skew"]
     except (OSError, KeyError, tomllib.TOMLDecodeError) as error:
         fail(f"cannot read the limits: {error}")
-    spef = {}
-    for corner in args.corners:
-        spef[corner] = {}
-        for level in netlists:
-            path = estimates.get(level) if estimate else single.get(level) if single else (
-                os.path.join(parasitics[level], f"{corner}.spef") if level in parasitics else None)
-            if path is None or not os.path.exists(path):
-                fail(f"no parasitics for {level} at {corner} ({path or 'none given'})")
-            spef[corner][level] = path
+    spef, missing = parasitics_paths(args.corners, netlists, estimates, single, parasitics)
+    if missing:
+        fail(missing)
     for level, path in netlists.items():
         if not os.path.exists(path):
             fail(f"missing netlist of {level}: {path}")

@@ -32,6 +32,24 @@ def pairs(values, what):
     return found
 
 
+def parasitics_paths(corners, levels, estimates, single, parasitics):
+    """The SPEF of each level at each corner, and the first one missing."""
+    spef = {}
+    for corner in corners:
+        spef[corner] = {}
+        for level in levels:
+            if estimates:
+                path = estimates.get(level)
+            elif single:
+                path = single.get(level)
+            else:
+                path = os.path.join(parasitics[level], f"{corner}.spef") if level in parasitics else None
+            if path is None or not os.path.exists(path):
+                return spef, f"no parasitics for {level} at {corner} ({path or 'none given'})"
+            spef[corner][level] = path
+    return spef, None
+
+
 def check_hierarchy(netlists, top):
     """Port widths of every block instance against the block's netlist."""
     directions, _, _ = netlist.read_pin_directions(netlist.platform_lefs())
@@ -91,15 +109,9 @@ def main():
         fail("ideal clocks are only for estimates")
 
     # Inputs, parasitics first
-    spef = {}
-    for corner in args.corners:
-        spef[corner] = {}
-        for level in netlists:
-            path = estimates.get(level) if estimate else single.get(level) if single else (
-                os.path.join(parasitics[level], f"{corner}.spef") if level in parasitics else None)
-            if path is None or not os.path.exists(path):
-                fail(f"no parasitics for {level} at {corner} ({path or 'none given'})")
-            spef[corner][level] = path
+    spef, missing = parasitics_paths(args.corners, netlists, estimates, single, parasitics)
+    if missing:
+        fail(missing)
     for level, path in netlists.items():
         if not os.path.exists(path):
             fail(f"missing netlist of {level}: {path}")
