@@ -725,6 +725,20 @@ module ptw_tb;
     repeat (8) @(posedge reg_clk);
   endtask
 
+  // Read a status counter until its snapshot shows the expected count
+  task automatic expect_counter(logic [15:0] address, int expected, string name);
+    logic [31:0] value;
+    for (int poll = 0; poll < 20; poll++) begin
+      register_access(0, address, 0, value);
+      if (value == expected) begin
+        break;
+      end
+    end
+    if (value != expected) begin
+      fail($sformatf("%s reads %0d, the bench counted %0d", name, value, expected));
+    end
+  endtask
+
   // Present a command and wait until it is taken
   task automatic issue_batch(int walks, bit flush, bit measure, output int id);
     host_write_back();
@@ -1069,24 +1083,8 @@ module ptw_tb;
     wait_idle(1);
 
     // Counters, read back until the snapshot catches up
-    for (int poll = 0; poll < 20; poll++) begin
-      register_access(0, ADDRESS_WALKS, 0, value);
-      if (value == records_seen) begin
-        break;
-      end
-    end
-    if (value != records_seen) begin
-      fail($sformatf("WALKS reads %0d, %0d records were sent", value, records_seen));
-    end
-    for (int poll = 0; poll < 20; poll++) begin
-      register_access(0, ADDRESS_ERRORS, 0, value);
-      if (value == error_records_seen) begin
-        break;
-      end
-    end
-    if (value != error_records_seen) begin
-      fail($sformatf("ERRORS reads %0d, %0d records were not DONE", value, error_records_seen));
-    end
+    expect_counter(ADDRESS_WALKS, records_seen, "WALKS");
+    expect_counter(ADDRESS_ERRORS, error_records_seen, "ERRORS");
 
     // Another base and slot offset, with prefetch on
     configure(KERNEL_BASE + 64'h40, 64'd1 << 30, 64, 1);
