@@ -35,7 +35,7 @@ TOP_SOURCES ?= $(RTL_COMMON) $(wildcard rtl/top/*.sv) rtl/slice/ptw_slice.sv
 
 FLOW_COMMON = $(filter-out flow/common/clock.tcl,$(wildcard flow/common/*.tcl))
 SLICE_FLOW = $(FLOW_COMMON) $(filter-out %/clock.tcl,$(wildcard flow/ptw_slice/*.tcl))
-TOP_FLOW = $(FLOW_COMMON) $(filter-out %/clock.tcl,$(wildcard flow/ptw/*.tcl))
+TOP_FLOW = $(FLOW_COMMON) $(filter-out %/clock.tcl %/eco_clock.tcl,$(wildcard flow/ptw/*.tcl))
 
 # Run one layout stage: level, build folder, stage, log
 layout_stage = LEVEL=$(1) BUILD_DIR=$(2) $(LAYOUT) flow/stages/$(3).tcl > $(2)/$(3).log 2>&1 \
@@ -130,7 +130,7 @@ $(TOP_BUILD)/grt.odb: $(TOP_BUILD)/cts.odb flow/stages/grt.tcl
 $(TOP_BUILD)/route.odb: $(TOP_BUILD)/grt.odb flow/stages/route.tcl
 	$(call layout_stage,ptw,$(TOP_BUILD),route)
 
-$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.odb flow/stages/eco.tcl
+$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.odb flow/stages/eco.tcl flow/ptw/eco_clock.tcl
 	$(call layout_stage,ptw,$(TOP_BUILD),eco)
 
 $(TOP_BUILD)/final/ptw.odb: $(TOP_BUILD)/eco.odb flow/stages/final.tcl

@@ -15,17 +15,17 @@ foreach inst [$block getInsts] {
     regexp {([0-9]+)[^0-9]*$} [$inst getName] -> number
     dict lappend slice_pins [expr {$number % 4}] [$inst getName]/clk
 }
-set record [open $slice_views/ptw_slice_clock_[dict get $corner_views SS].txt]
-regexp {mean ([-0-9.]+)} [read $record] -> slice_insertion
-close $record
 
-proc pin_mean {pins} {
+# Mean arrival of a column's slice registers at the slow corner: each pin's arrival and the slices' insertion
+# delay at its transition
+proc slice_mean {pins} {
     set scene [expr {[llength $::corners] > 1 ? [list -scene SS] : {}}]
     set total 0.0
     foreach name $pins {
         with_output_to_variable text { report_arrival {*}$scene -digits 2 [get_pins $name] }
         regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late
-        set total [expr {$total + ($early + $late) / 2.0}]
+        set insertion [slice_insertion_at SS [get_property [get_pins $name] slew_max]]
+        set total [expr {$total + ($early + $late) / 2.0 + $insertion}]
     }
     return [expr {$total / [llength $pins]}]
 }
@@ -35,7 +35,7 @@ for {set round 1} {$round <= 4} {incr round} {
     global_route -start_incremental
     set added 0
     dict for {column pins} $slice_pins {
-        set target [expr {[pin_mean $pins] + $slice_insertion}]
+        set target [slice_mean $pins]
         set gap [expr {$aim - $target}]
         puts [format "balance: round %d, column %d slice registers %.1f ps, top registers' mean %.1f ps" \
             $round $column $target $aim]

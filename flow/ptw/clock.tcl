@@ -193,32 +193,27 @@ foreach inst [$block getInsts] {
 detailed_placement
 global_connect
 
-# Read the slices' own insertion delay from their views, at each corner
-set slice_insertion {}
-foreach scene $corners {
-    set record [open $slice_views/ptw_slice_clock_[dict get $corner_views $scene].txt]
-    regexp {mean ([-0-9.]+)} [read $record] -> mean
-    close $record
-    dict set slice_insertion $scene $mean
-}
-puts "clock: slice insertion delay [join [lmap {scene mean} $slice_insertion { format "%s %.1f ps" $scene $mean }] {, }]"
+# The slices' own insertion delay from their views, at an ideal edge on their clock pins
+puts "clock: slice insertion delay at an ideal edge [join [lmap scene $corners { format "%s %.1f ps" $scene [slice_insertion_at $scene 0.0] }] {, }]"
 
 # Time the tree as built
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Arrival of a column's slice registers at a corner: the slice pins' mean arrival and the insertion delay
+# Arrival of a column's slice registers at a corner: the slice pins' mean arrival and the insertion delay at
+# each pin's transition
 proc slice_target {column scene} {
-    global slice_pins slice_insertion corners
+    global slice_pins corners
     set scene_option [expr {[llength $corners] > 1 ? [list -scene $scene] : {}}]
     set total 0.0
     foreach pin [dict get $slice_pins $column] {
         set name [[$pin getInst] getName]/clk
         with_output_to_variable text { report_arrival {*}$scene_option -digits 2 [get_pins $name] }
         regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late
-        set total [expr {$total + ($early + $late) / 2.0}]
+        set insertion [slice_insertion_at $scene [get_property [get_pins $name] slew_max]]
+        set total [expr {$total + ($early + $late) / 2.0 + $insertion}]
     }
-    return [expr {$total / [llength [dict get $slice_pins $column]] + [dict get $slice_insertion $scene]}]
+    return [expr {$total / [llength [dict get $slice_pins $column]]}]
 }
 
 # The branch of a net: the clock gate above it, or the column's register branch

@@ -58,3 +58,29 @@ set gate_cluster_size 32
 
 # Scan chains run in serpentine bands of this height
 set scan_band 10.0
+
+# The slices' insertion delay at a corner for a transition at their clock pin, from the slice's timing views
+# The views record it at an ideal edge and at several transitions. Between two of these it is read on the line
+# that joins them, and past the last on the line through the last two.
+proc slice_insertion_at {scene transition} {
+    set stream [open $::slice_views/ptw_slice_clock_[dict get $::corner_views $scene].txt]
+    set text [read $stream]
+    close $stream
+    if {![regexp -line {^mean ([-0-9.]+)} $text -> ideal]} {
+        error "no insertion delay in the slice's views"
+    }
+    set points [list [list 0.0 $ideal]]
+    foreach {- at mean} [regexp -all -inline -line {^transition ([0-9.]+) mean ([-0-9.]+)} $text] {
+        lappend points [list $at $mean]
+    }
+    if {[llength $points] < 2} {
+        error "no insertion delay by transition in the slice's views"
+    }
+    set index 1
+    while {$index < [llength $points] - 1 && [lindex $points $index 0] < $transition} {
+        incr index
+    }
+    lassign [lindex $points [expr {$index - 1}]] x0 y0
+    lassign [lindex $points $index] x1 y1
+    return [expr {$y0 + ($y1 - $y0) * ($transition - $x0) / ($x1 - $x0)}]
+}

@@ -30,11 +30,11 @@ proc time_extracted {name} {
 }
 lassign [time_extracted routed] setup hold
 
-# Record each signal net's pins, and each cell's place and master
+# Record each routed net's pins, and each cell's place and master
 proc net_pins {block} {
     set pins {}
     foreach net [$block getNets] {
-        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
         set names {}
         foreach iterm [$net getITerms] {
             lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
@@ -51,26 +51,12 @@ proc cell_places {block} {
     return $places
 }
 
-# Repair only the endpoints that miss, then route again every net whose pins changed or moved
-# The margins are zero, because the flow's extraction reads within a few ps of sign-off's and every added
-# buffer costs a detailed route around it.
-set block [ord::get_db_block]
-if {$setup < 0 || $hold < 0} {
-    set pins_before [net_pins $block]
-    set places_before [cell_places $block]
-
-    global_route -start_incremental
-    if {$setup < 0} {
-        repair_timing -setup -setup_margin 0
-    }
-    if {$hold < 0} {
-        repair_timing -hold -hold_margin 0
-    }
-    detailed_placement
-
-    set places_after [cell_places $block]
+# Route again every net whose pins changed or moved since the record, after the cells are legalized
+proc route_changes {pins_before places_before} {
+    global build min_layer max_layer
+    set block [ord::get_db_block]
     set moved {}
-    dict for {name place} $places_after {
+    dict for {name place} [cell_places $block] {
         if {![dict exists $places_before $name] || [dict get $places_before $name] ne $place} {
             dict set moved $name 1
         }
@@ -94,6 +80,38 @@ if {$setup < 0 || $hold < 0} {
     detailed_route -output_drc $build/eco_drc.rpt -bottom_routing_layer $min_layer -top_routing_layer $max_layer \
         -verbose 1
     global_connect
+}
+
+# Balance the level's clock on these wires where the level asks for it
+# The level's script edits the clock inside an incremental global route and sets eco_clock_edits.
+set block [ord::get_db_block]
+if {[file exists $flow_root/flow/$level/eco_clock.tcl]} {
+    set pins_before [net_pins $block]
+    set places_before [cell_places $block]
+    set eco_clock_edits 0
+    source $flow_root/flow/$level/eco_clock.tcl
+    if {$eco_clock_edits} {
+        route_changes $pins_before $places_before
+        lassign [time_extracted balanced] setup hold
+        eco_clock_report
+    }
+}
+
+# Repair only the endpoints that miss, then route again every net whose pins changed or moved
+# The margins are zero, because the flow's extraction reads within a few ps of sign-off's and every added
+# buffer costs a detailed route around it.
+if {$setup < 0 || $hold < 0} {
+    set pins_before [net_pins $block]
+    set places_before [cell_places $block]
+    global_route -start_incremental
+    if {$setup < 0} {
+        repair_timing -setup -setup_margin 0
+    }
+    if {$hold < 0} {
+        repair_timing -hold -hold_margin 0
+    }
+    detailed_placement
+    route_changes $pins_before $places_before
     time_extracted repaired
 } else {
     puts "eco: nothing to repair"

@@ -26,11 +26,18 @@ read_spef $build/final/$design.spef
 write_timing_model -library_name ${design}_$view -cell_name $design $build/views/${design}_$view.lib
 
 # Record the insertion delay at the registers, which the top's tree balances against
+# First at an ideal edge on the clock pin, then for a range of transitions there, since the top's tree gives the
+# pin about 50 ps at the slow corner and the registers then read about 6 ps later than at an ideal edge.
 source $flow_root/flow/common/clock.tcl
 set arrivals [register_arrivals [get_clocks clk] $corner]
 lassign [arrival_range $arrivals] low high mean
 set record [open $build/views/${design}_clock_$view.txt w]
 puts $record [format "registers %d\nlowest %.1f\nhighest %.1f\nmean %.1f" [dict size $arrivals] $low $high $mean]
+foreach transition {20 40 60 80 120} {
+    set_input_transition $transition [get_ports clk]
+    lassign [arrival_range [register_arrivals [get_clocks clk] $corner]] - - mean
+    puts $record [format "transition %d mean %.1f" $transition $mean]
+}
 close $record
 puts [exec cat $build/views/${design}_clock_$view.txt]
 
