@@ -17,16 +17,14 @@ set stream [open $report_dir/arrival.tsv w]
 set written 0
 set missing 0
 foreach pin [all_registers -edge_triggered -clock_pins] {
-    set vertex [lindex [$pin vertices] 0]
-    set late [sta::vertex_worst_arrival_path_rf $vertex rise max]
-    set early [sta::vertex_worst_arrival_path_rf $vertex rise min]
-    set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
-    if {$late eq "NULL" || $early eq "NULL" || ![llength $clocks]} {
+    set arrival [rising_clock $pin]
+    if {![llength $arrival]} {
         puts $stream "[get_full_name $pin]\t-\t-\t-"
         incr missing
         continue
     }
-    puts $stream "[get_full_name $pin]\t[join $clocks ,]\t[ui [$early arrival]]\t[ui [$late arrival]]"
+    lassign $arrival clocks early late
+    puts $stream "[get_full_name $pin]\t[join $clocks ,]\t[ui $early]\t[ui $late]"
     incr written
 }
 

@@ -14,7 +14,7 @@ from collections import defaultdict, deque
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import netlist  # noqa: E402
-from flat_timing import MISFIT, check_hierarchy, pairs, parasitics_paths  # noqa: E402
+from flat_timing import check_hierarchy, misfit_pattern, pairs, parasitics_paths  # noqa: E402
 
 SEQUENTIAL = re.compile(r"^(SDFH|DFF|DHL|DLL|ICG|fakeram)")
 CLOCK_PINS = {"CLK", "clk"}
@@ -243,8 +243,11 @@ def main():
     parser.add_argument("--extra-sdc", default="")
     parser.add_argument("--work", required=True)
     parser.add_argument("--timer", required=True, help="command that runs a Tcl script, which is appended")
+    parser.add_argument("--misfit", required=True, help="pattern of the timer's warnings that parasitics or pins "
+                        "do not fit the netlists")
     parser.add_argument("--jobs", type=int, default=2)
     args = parser.parse_args()
+    misfit = misfit_pattern(args.misfit)
 
     netlists = pairs(args.netlist, "netlist")
     parasitics = pairs(args.parasitics, "parasitics")
@@ -294,18 +297,21 @@ def main():
                                     env={**os.environ, **environment})
         with open(log_path) as log:
             text = log.read()
-        misfits = [line for line in text.splitlines() if MISFIT.match(line)]
+        misfits = [line for line in text.splitlines() if misfit.match(line)]
         return result.returncode, "RESULT arrivals" in text, misfits
 
     started = time.time()
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
         results = dict(zip(args.corners, pool.map(session, args.corners)))
     print(f"clock skew: timer sessions took {time.time() - started:.0f} s")
+    misses = []
     for corner, (code, finished, misfits) in results.items():
         if code != 0 or not finished:
             fail(f"the arrivals at {corner} were not written (exit {code})")
         if misfits:
-            fail(f"{corner}: {len(misfits)} parasitics or pins do not fit the netlists, such as {misfits[0]}")
+            print(f"clock skew: {corner}: {len(misfits)} parasitics or pins that do not fit the netlists, "
+                  f"such as: {misfits[0]}")
+            misses.append(f"{corner} netlists and parasitics do not fit")
 
     # Register pairs from the netlists
     try:
@@ -316,7 +322,6 @@ def main():
         fail(str(error))
     print(f"clock skew: {len(cells)} leaf cells in the flat hierarchy")
 
-    misses = []
     names = {"total": ("across the hierarchy", limits["total_ps"]),
              "inside": ("inside a slice", limits["inside_slice_ps"]),
              "pins": ("between slice clock pins", limits["slice_pins_ps"]),

@@ -10,6 +10,18 @@ proc missing {what} {
     exit 1
 }
 
+# Rising clock at a register clock pin: clock names, early and late arrival, or nothing when none arrives
+proc rising_clock {pin} {
+    set vertex [lindex [$pin vertices] 0]
+    set late [sta::vertex_worst_arrival_path_rf $vertex rise max]
+    set early [sta::vertex_worst_arrival_path_rf $vertex rise min]
+    set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
+    if {$late eq "NULL" || $early eq "NULL" || ![llength $clocks]} {
+        return {}
+    }
+    return [list $clocks [$early arrival] [$late arrival]]
+}
+
 foreach lib [corner_libs $corner] {
     read_liberty $lib
 }

@@ -13,8 +13,13 @@ import time
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import netlist  # noqa: E402
 
-# Warnings of the timer that mean the parasitics or the netlists do not fit together
-MISFIT = re.compile(r"^Warning (1651|1655|200|1650|1652|1653|1654):")
+# The warnings of the timer that mean that the parasitics or the netlists do not fit together are given with the
+# timer (--misfit), since each timer words and numbers them its own way.
+def misfit_pattern(text):
+    try:
+        return re.compile(text)
+    except re.error as error:
+        fail(f"cannot read the pattern of misfit warnings: {error}")
 
 
 def fail(message):
@@ -60,7 +65,7 @@ def check_hierarchy(netlists, top):
     return [i.name for i in modules[top].instances if i.master in modules]
 
 
-def run_session(command, environment, log_path):
+def run_session(command, environment, log_path, misfit):
     with open(log_path, "w") as log:
         result = subprocess.run(shlex.split(command), stdout=log, stderr=subprocess.STDOUT,
                                 env={**os.environ, **environment})
@@ -70,7 +75,7 @@ def run_session(command, environment, log_path):
         for line in log:
             if line.startswith("RESULT "):
                 found = line.split()
-            elif MISFIT.match(line):
+            elif misfit.match(line):
                 misfits.append(line.strip())
             elif line.startswith("FAIL "):
                 print(line.strip())
@@ -90,8 +95,11 @@ def main():
     parser.add_argument("--extra-sdc", default="")
     parser.add_argument("--work", required=True)
     parser.add_argument("--timer", required=True, help="command that runs a Tcl script, which is appended")
+    parser.add_argument("--misfit", required=True, help="pattern of the timer's warnings that parasitics or pins "
+                        "do not fit the netlists")
     parser.add_argument("--jobs", type=int, default=2)
     args = parser.parse_args()
+    misfit = misfit_pattern(args.misfit)
 
     netlists = pairs(args.netlist, "netlist")
     parasitics = pairs(args.parasitics, "parasitics")
@@ -149,13 +157,14 @@ def main():
                 }
                 log_path = os.path.join(args.work, f"{mode}_{corner}.log")
                 print(f"flat timing: {mode} at {corner} started, log in {log_path}")
-                jobs[(mode, corner)] = pool.submit(run_session, f"{args.timer} {script}", environment, log_path)
+                jobs[(mode, corner)] = pool.submit(run_session, f"{args.timer} {script}", environment, log_path, misfit)
         results = {key: job.result() for key, job in jobs.items()}
     print(f"flat timing: sessions took {time.time() - started:.0f} s")
 
     # Table of results
     misses = []
-    print(f"flat timing: {'mode':6} {'corner':6} {'setup WNS':>10} {'setup TNS':>10} {'hold WNS':>9}  (ps)")
+    print(f"flat timing: {'mode':6} {'corner':6} {'setup WNS':>10} {'setup TNS':>10} {'hold WNS':>9} "
+          f"{'clocked registers':>17}  (ps)")
     for (mode, corner), (code, found, misfits) in results.items():
         if misfits:
             print(f"flat timing: {mode} {corner}: {len(misfits)} parasitics or pins that do not fit the netlists, "
@@ -169,10 +178,21 @@ def main():
         total = float(figures["setup_tns"])
         hold = float(figures["hold_wns"])
         unannotated = int(figures["unannotated"])
-        print(f"flat timing: {mode:6} {corner:6} {setup:10.1f} {total:10.1f} {hold:9.1f}"
+        registers = int(figures["registers"])
+        unclocked = int(figures["unclocked"])
+        print(f"flat timing: {mode:6} {corner:6} {setup:10.1f} {total:10.1f} {hold:9.1f} "
+              f"{f'{registers - unclocked} of {registers}':>17}"
               + (f"  {unannotated} loaded nets without parasitics" if unannotated else ""))
         if unannotated:
             misses.append(f"{mode} {corner} {unannotated} loaded nets without parasitics")
+        if unclocked:
+            with open(os.path.join(args.work, f"{mode}_{corner}", "unclocked.rpt")) as stream:
+                names = [line.strip() for _, line in zip(range(3), stream)]
+            print(f"flat timing: {mode} {corner}: {unclocked} of {registers} register clock pins get no clock, "
+                  f"such as {', '.join(names)}")
+            misses.append(f"{mode} {corner} {unclocked} of {registers} register clock pins without a clock")
+        if not registers:
+            misses.append(f"{mode} {corner} no register clock pins found")
         if setup < 0:
             misses.append(f"{mode} {corner} setup {setup:.1f} ps")
         if hold < 0:

@@ -51,5 +51,24 @@ set setup_wns [expr {[sta::time_sta_ui [sta::worst_slack_cmd max]]}]
 set setup_tns [expr {[sta::time_sta_ui [sta::total_negative_slack_cmd max]]}]
 set hold_wns [expr {[sta::time_sta_ui [sta::worst_slack_cmd min]]}]
 set endpoints [llength [sta::endpoints]]
-puts [format "RESULT %s %s setup_wns %.1f setup_tns %.1f hold_wns %.1f unannotated %d endpoints %d" \
-    $::env(MODE) $corner $setup_wns $setup_tns $hold_wns $unannotated $endpoints]
+
+# Find register clock pins that no clock reaches
+# A constant from the mode's case analysis can stop a clock at a gate, and the registers behind it are then
+# left out of every check above without a word.
+set registers 0
+set unclocked {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    incr registers
+    if {![llength [rising_clock $pin]]} {
+        lappend unclocked [get_full_name $pin]
+    }
+}
+set stream [open $report_dir/unclocked.rpt w]
+foreach name $unclocked {
+    puts $stream $name
+}
+close $stream
+puts "$check_name: $tag, [llength $unclocked] of $registers register clock pins without a clock"
+
+puts [format "RESULT %s %s setup_wns %.1f setup_tns %.1f hold_wns %.1f unannotated %d endpoints %d registers %d unclocked %d" \
+    $::env(MODE) $corner $setup_wns $setup_tns $hold_wns $unannotated $endpoints $registers [llength $unclocked]]
