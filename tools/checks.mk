@@ -29,9 +29,13 @@ SRAM_MODELS = rtl/lib/model/fakeram7_64x256.sv rtl/lib/model/fakeram7_256x32.sv
 CHECK_RTL = rtl/ptw_pkg.sv $(filter-out rtl/lib/model/%,$(wildcard rtl/lib/*.sv)) $(wildcard rtl/lib/model/*.sv) \
 	$(wildcard rtl/slice/*.sv) $(wildcard rtl/top/*.sv)
 
-# Timer for flat timing, two sessions side by side
-CHECK_TIMER = sta -threads 2 -no_splash -exit
+# Timer for flat timing, two sessions side by side, and its warnings that parasitics or pins do not fit the
+# netlists
+# The place-and-route tool timed the flat hierarchy in about 50 s a session, where sta took 13 to 14 minutes,
+# and it clocks the registers behind the clock gates in shift mode, which sta left without a clock.
+CHECK_TIMER = laypnr -threads 4 -no_splash -exit
 CHECK_TIMER_JOBS = 2
+CHECK_TIMER_MISFIT = ^\[WARNING STA-(0200|1647|1648|1650|1651|1652|1653|1654|1655|3499|9785)\]
 
 # Estimated parasitics of a placed level: level, database, output folder, block timing views
 estimate_parasitics = $(CHECKS_ENV) LEVEL=$(1) LAYOUT=$(2) OUT_DIR=$(3) BLOCK_VIEWS="$(4)" THREADS=$(CHECKS_THREADS) \
@@ -46,7 +50,7 @@ expect_failure = $(1) > $(2) 2>&1; status=$$?; cat $(2); \
 
 .PHONY: own-checks own-checks-fail
 .PHONY: check-scan check-scan-slice check-scan-top check-reset-x check-flat-timing check-skew check-limits
-.PHONY: check-estimate check-estimate-slice check-flat-timing-placed check-skew-placed check-limits-placed check-scan-placed
+.PHONY: check-estimate check-estimate-slice check-estimate-tree check-flat-timing-placed check-skew-placed check-limits-placed check-scan-placed
 .PHONY: check-scan-fails check-reset-x-fails check-flat-timing-fails check-skew-fails check-limits-fails
 .PHONY: check-queue-overflow-fails
 
@@ -117,7 +121,7 @@ check-flat-timing:
 		--netlist ptw_slice=$(SIGNOFF_SLICE_OUT)/layout/final.v --netlist ptw=$(SIGNOFF_TOP_OUT)/layout/final.v \
 		--parasitics ptw_slice=$(SIGNOFF_SLICE_OUT)/parasitics --parasitics ptw=$(SIGNOFF_TOP_OUT)/parasitics \
 		--mode func=constraints/ptw_func.sdc --mode shift=constraints/ptw_shift.sdc \
-		--work $(CHECKS_BUILD)/flat_timing --timer "$(CHECK_TIMER)" --jobs $(CHECK_TIMER_JOBS)
+		--work $(CHECKS_BUILD)/flat_timing --misfit '$(CHECK_TIMER_MISFIT)' --timer "$(CHECK_TIMER)" --jobs $(CHECK_TIMER_JOBS)
 
 # Estimated parasitics of the placed levels
 # The databases are read as they stand and never named as prerequisites, so that no check starts the flow.
@@ -137,21 +141,40 @@ check-flat-timing-placed: check-estimate
 		--netlist ptw_slice=$(CHECKS_BUILD)/estimate/ptw_slice.v --netlist ptw=$(CHECKS_BUILD)/estimate/ptw.v \
 		--estimate ptw_slice=$(CHECKS_BUILD)/estimate/ptw_slice.spef --estimate ptw=$(CHECKS_BUILD)/estimate/ptw.spef \
 		--mode func=constraints/ptw_func.sdc --mode shift=constraints/ptw_shift.sdc --clocks $(PLACED_CLOCKS) \
-		--work $(CHECKS_BUILD)/placed/flat_timing --timer "$(CHECK_TIMER)" --jobs $(CHECK_TIMER_JOBS)
+		--work $(CHECKS_BUILD)/placed/flat_timing --misfit '$(CHECK_TIMER_MISFIT)' --timer "$(CHECK_TIMER)" --jobs $(CHECK_TIMER_JOBS)
 
-# A run without parasitics, and the slice with the clock at 500 ps on its placed estimate
-check-flat-timing-fails: check-estimate-slice
+# Estimate of the slice on its clock tree, for the failing cases
+TREE_SLICE ?= build/ptw_slice/cts
+
+check-estimate-tree:
+	mkdir -p $(CHECKS_BUILD)/fails/estimate
+	$(call estimate_parasitics,ptw_slice,$(TREE_SLICE).odb,$(CHECKS_BUILD)/fails/estimate,)
+
+# A run without parasitics, and the slice on its placed estimate with the clock at 500 ps, with every clock gate
+# cut, and under the netlist of its clock tree
+check-flat-timing-fails: check-estimate-slice check-estimate-tree
 	mkdir -p $(CHECKS_BUILD)/fails
 	$(call expect_failure,$(CHECKS_ENV) $(CHECKS_PYTHON) scripts/own/flat_timing.py --top ptw \
 		--netlist ptw_slice=$(CHECKS_BUILD)/estimate/ptw_slice.v --netlist ptw=$(CHECKS_BUILD)/fails/none/ptw.v \
 		--parasitics ptw_slice=$(CHECKS_BUILD)/fails/none --parasitics ptw=$(CHECKS_BUILD)/fails/none \
-		--mode func=constraints/ptw_func.sdc --work $(CHECKS_BUILD)/fails/flat_none --timer "$(CHECK_TIMER)",\
+		--mode func=constraints/ptw_func.sdc --work $(CHECKS_BUILD)/fails/flat_none --misfit '$(CHECK_TIMER_MISFIT)' --timer "$(CHECK_TIMER)",\
 		$(CHECKS_BUILD)/fails/flat_none.log,^FAIL flat timing: no parasitics)
 	$(call expect_failure,$(CHECKS_ENV) $(CHECKS_PYTHON) scripts/own/flat_timing.py --top ptw_slice \
 		--netlist ptw_slice=$(CHECKS_BUILD)/estimate/ptw_slice.v --estimate ptw_slice=$(CHECKS_BUILD)/estimate/ptw_slice.spef \
 		--mode func=constraints/ptw_slice_func.sdc --corners SS --clocks ideal \
 		--extra-sdc tests/cases/own/flat_timing_fast_clock.sdc --work $(CHECKS_BUILD)/fails/flat_fast \
-		--timer "$(CHECK_TIMER)",$(CHECKS_BUILD)/fails/flat_fast.log,^FAIL flat timing: .*func SS setup)
+		--misfit '$(CHECK_TIMER_MISFIT)' --timer "$(CHECK_TIMER)",$(CHECKS_BUILD)/fails/flat_fast.log,^FAIL flat timing: .*func SS setup)
+	$(call expect_failure,$(CHECKS_ENV) $(CHECKS_PYTHON) scripts/own/flat_timing.py --top ptw_slice \
+		--netlist ptw_slice=$(CHECKS_BUILD)/estimate/ptw_slice.v --estimate ptw_slice=$(CHECKS_BUILD)/estimate/ptw_slice.spef \
+		--mode func=constraints/ptw_slice_func.sdc --corners SS --clocks ideal \
+		--extra-sdc tests/cases/own/flat_timing_gates_cut.sdc --work $(CHECKS_BUILD)/fails/flat_unclocked \
+		--misfit '$(CHECK_TIMER_MISFIT)' --timer "$(CHECK_TIMER)",\
+		$(CHECKS_BUILD)/fails/flat_unclocked.log,^FAIL flat timing: .*func SS [0-9]* of [0-9]* register clock pins without a clock)
+	$(call expect_failure,$(CHECKS_ENV) $(CHECKS_PYTHON) scripts/own/flat_timing.py --top ptw_slice \
+		--netlist ptw_slice=$(CHECKS_BUILD)/fails/estimate/ptw_slice.v --estimate ptw_slice=$(CHECKS_BUILD)/estimate/ptw_slice.spef \
+		--mode func=constraints/ptw_slice_func.sdc --corners SS --clocks ideal --work $(CHECKS_BUILD)/fails/flat_misfit \
+		--misfit '$(CHECK_TIMER_MISFIT)' --timer "$(CHECK_TIMER)",\
+		$(CHECKS_BUILD)/fails/flat_misfit.log,^FAIL flat timing: .*func SS netlists and parasitics do not fit)
 
 # Skew across the hierarchy on sign-off's extraction
 check-skew:
@@ -159,7 +182,7 @@ check-skew:
 		--netlist ptw_slice=$(SIGNOFF_SLICE_OUT)/layout/final.v --netlist ptw=$(SIGNOFF_TOP_OUT)/layout/final.v \
 		--parasitics ptw_slice=$(SIGNOFF_SLICE_OUT)/parasitics --parasitics ptw=$(SIGNOFF_TOP_OUT)/parasitics \
 		--sdc constraints/ptw_func.sdc --limits $(CHECK_LIMITS) \
-		--work $(CHECKS_BUILD)/skew --timer "$(CHECK_TIMER)" --jobs $(CHECK_TIMER_JOBS)
+		--work $(CHECKS_BUILD)/skew --misfit '$(CHECK_TIMER_MISFIT)' --timer "$(CHECK_TIMER)" --jobs $(CHECK_TIMER_JOBS)
 
 # Needs a clock tree in both placed databases (PLACED_SLICE=build/ptw_slice/cts and the top's)
 check-skew-placed: check-estimate
@@ -167,19 +190,23 @@ check-skew-placed: check-estimate
 		--netlist ptw_slice=$(CHECKS_BUILD)/estimate/ptw_slice.v --netlist ptw=$(CHECKS_BUILD)/estimate/ptw.v \
 		--estimate ptw_slice=$(CHECKS_BUILD)/estimate/ptw_slice.spef --estimate ptw=$(CHECKS_BUILD)/estimate/ptw.spef \
 		--sdc constraints/ptw_func.sdc --limits $(CHECK_LIMITS) \
-		--work $(CHECKS_BUILD)/placed/skew --timer "$(CHECK_TIMER)" --jobs $(CHECK_TIMER_JOBS)
+		--work $(CHECKS_BUILD)/placed/skew --misfit '$(CHECK_TIMER_MISFIT)' --timer "$(CHECK_TIMER)" --jobs $(CHECK_TIMER_JOBS)
 
-# Limits under the skew of the slice's clock tree, on its estimate
-TREE_SLICE ?= build/ptw_slice/cts
-
-check-skew-fails:
-	mkdir -p $(CHECKS_BUILD)/fails/estimate
-	$(call estimate_parasitics,ptw_slice,$(TREE_SLICE).odb,$(CHECKS_BUILD)/fails/estimate,)
+# Limits under the skew of the slice's clock tree on its estimate, and the tree's netlist read with the placed
+# estimate under limits that any tree meets
+check-skew-fails: check-estimate-slice check-estimate-tree
 	$(call expect_failure,$(CHECKS_ENV) $(CHECKS_PYTHON) scripts/own/clock_skew.py --top ptw_slice \
 		--netlist ptw_slice=$(CHECKS_BUILD)/fails/estimate/ptw_slice.v \
 		--estimate ptw_slice=$(CHECKS_BUILD)/fails/estimate/ptw_slice.spef \
 		--sdc constraints/ptw_slice_func.sdc --corners SS --limits tests/cases/own/skew_limits_tight.toml \
-		--work $(CHECKS_BUILD)/fails/skew --timer "$(CHECK_TIMER)",$(CHECKS_BUILD)/fails/skew.log,^FAIL clock skew:.*over)
+		--work $(CHECKS_BUILD)/fails/skew --misfit '$(CHECK_TIMER_MISFIT)' --timer "$(CHECK_TIMER)",\
+		$(CHECKS_BUILD)/fails/skew.log,^FAIL clock skew:.*over)
+	$(call expect_failure,$(CHECKS_ENV) $(CHECKS_PYTHON) scripts/own/clock_skew.py --top ptw_slice \
+		--netlist ptw_slice=$(CHECKS_BUILD)/fails/estimate/ptw_slice.v \
+		--estimate ptw_slice=$(CHECKS_BUILD)/estimate/ptw_slice.spef \
+		--sdc constraints/ptw_slice_func.sdc --corners SS --limits tests/cases/own/skew_limits_loose.toml \
+		--work $(CHECKS_BUILD)/fails/skew_misfit --misfit '$(CHECK_TIMER_MISFIT)' --timer "$(CHECK_TIMER)",\
+		$(CHECKS_BUILD)/fails/skew_misfit.log,^FAIL clock skew: .*: SS netlists and parasitics do not fit$$)
 
 # Utilization, SLVT share, hold buffers and chain length: slice DEF and netlist, top DEF and netlist
 limits_check = $(CHECKS_PYTHON) scripts/own/design_limits.py --limits $(CHECK_LIMITS) \
