@@ -15,6 +15,9 @@ foreach {layers adjustment} $routing_adjustments {
     set_global_routing_layer_adjustment $layers $adjustment
 }
 
+# Share of a transition or load limit that the repair keeps free, in percent
+set eco_limit_margin 5
+
 # Time the routed layout on its own extraction
 proc time_extracted {name} {
     global build corners platform_dir
@@ -95,6 +98,25 @@ if {[file exists $flow_root/flow/$level/eco_clock.tcl]} {
         lassign [time_extracted balanced] setup hold
         eco_clock_report
     }
+}
+
+# Repair transitions and loads that the extraction puts within a margin of their limits
+# Sign-off's extraction reads the long nets 1 to 3% slower than the flow's, and an output port that came out
+# at 162 ps here against a limit of 160 read 164 ps there. The test controls are free for the repair, as in
+# the global-route stage. Nothing is routed again when nothing changed.
+set pins_before [net_pins $block]
+set places_before [cell_places $block]
+global_route -start_incremental
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin $eco_limit_margin -cap_margin $eco_limit_margin
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+if {[cell_places $block] ne $places_before} {
+    detailed_placement
+    route_changes $pins_before $places_before
+    lassign [time_extracted limits] setup hold
+} else {
+    global_route -end_incremental
+    puts "eco: no transition or load within the margin of its limit"
 }
 
 # Repair only the endpoints that miss, then route again every net whose pins changed or moved
