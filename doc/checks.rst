@@ -91,13 +91,18 @@ exits non-zero and prints the expected ``FAIL`` line.
        output port register's valid out of reset
      - ``FAIL reset unknowns: ...``
    * - ``check-flat-timing-fails``
-     - no parasitics, and ``flat_timing_fast_clock.sdc`` (``clk`` at 500 ps)
-       on the placed slice
-     - ``FAIL flat timing: no parasitics ...`` and ``... func SS setup ...``
+     - no parasitics; ``flat_timing_fast_clock.sdc`` (``clk`` at 500 ps) on the
+       placed slice; ``flat_timing_gates_cut.sdc`` (every clock gate cut); and
+       the netlist of the slice's clock tree read with the placed estimate
+     - ``FAIL flat timing: no parasitics ...``, ``... func SS setup ...``,
+       ``... register clock pins without a clock`` and ``... netlists and
+       parasitics do not fit``
    * - ``check-skew-fails``
      - ``skew_limits_tight.toml``, limits under any real tree, on the placed
-       slice
-     - ``FAIL clock skew: ... over ...``
+       slice; and ``skew_limits_loose.toml``, limits that any tree meets, with
+       the tree's netlist read with the placed estimate
+     - ``FAIL clock skew: ... over ...`` and ``... SS netlists and parasitics
+       do not fit``
    * - ``check-limits-fails``
      - ``limits_over``, a slice stand-in (DEF, and a netlist written by
        ``slice_netlist.py``) over every limit
@@ -159,7 +164,7 @@ Flat timing
 -----------
 
 ``flat_timing.py`` times ``ptw`` with its eight slices in one flat session of
-OpenSTA for each corner and mode: ``func`` and ``shift`` (``constraints/ptw_func.sdc``,
+the timer (``CHECK_TIMER``, see tools/README.rst) for each corner and mode: ``func`` and ``shift`` (``constraints/ptw_func.sdc``,
 ``constraints/ptw_shift.sdc``) at SS and FF. Each session reads the kit's
 Liberty for its corner, the slice netlist and the top netlist, links ``ptw``,
 reads the top's SPEF and the slice's SPEF once for each instance
@@ -168,8 +173,12 @@ clocks. The port budgets count from the mean clock arrival, as at sign-off. It
 reports the setup WNS and TNS and the hold WNS, and writes the worst paths to
 ``build/checks/flat_timing/MODE_CORNER``. A negative slack fails. So do a loaded
 net without parasitics, a SPEF or netlist line that the timer can't join to the
-hierarchy, and block instances whose ports differ from the block's netlist.
-Without SPEF it fails with ``no parasitics``.
+hierarchy (the timer's warnings given as ``--misfit``), block instances whose
+ports differ from the block's netlist, and a register clock pin that no clock
+reaches in the mode. Without SPEF it fails with ``no parasitics``. The timer
+used before the records of ``runs/top-clock-balance.rst`` gave no clock in
+shift mode to the registers behind the clock gates, so the shift-mode figures
+of earlier records cover 9,601 of 81,207 register clock pins.
 
 The mean clock arrival here is taken over the registers of both levels, while
 sign-off takes it over the top's registers, so port budgets can differ by a few
@@ -179,7 +188,7 @@ given.
 Skew across the hierarchy
 -------------------------
 
-``clock_skew.py`` writes, in one OpenSTA session for each corner (``func``,
+``clock_skew.py`` writes, in one session of the timer for each corner (``func``,
 clocks propagated, sign-off's SPEF), the rising clock arrival at every register
 and SRAM clock pin, early and late, and takes their mean. It then finds the
 pairs of registers that exchange data in the flat netlist: launches from

@@ -557,6 +557,16 @@ fixed tap nets nor puts hardened blocks on the register tree. After the tree,
 the flow therefore measures the gated groups and the slice registers flat and
 pads the early branches on their leaf nets until the shares above hold.
 
+A slice's registers are counted at its clock pin's arrival plus the slice's
+insertion delay at that pin's transition, which the slice's views record for an
+ideal edge and for 20 to 120 ps (at SS, 191.4 ps at an ideal edge and 201.4 ps
+at 40 ps). Placement estimates and global-route wires read the top's registers
+about 60 ps later than the routed top's extraction, and the slice clock pins
+about 30 ps later. Once routed, the ECO stage therefore compares each slice
+with the top registers that exchange data with it, on the extraction, and takes
+buffers off or adds them in front of a column's slice clock pins where that
+leaves a smaller worst distance.
+
 Clock gates (an ICG wrapper whose test enable is ``scan_en``) cover every
 context, outstanding-line entry, pipeline stage with a valid bit, the argument
 buffer, the entries of the candidate queue, the invalidate tracker and the

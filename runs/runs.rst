@@ -155,6 +155,25 @@ standard-cell area of the level's own logic.
      - 0 (sign-off DRC)
      - 16,841
 
+   * - `top-clock-balance`_ (876692a)
+     - ptw
+     - GDS, whole sign-off run
+     - +59.8
+     - 0
+     - +10.1 (FF)
+     - 
+     - 0 (sign-off DRC)
+     - 16,581
+   * - `top-clock-balance`_ (41acd70)
+     - ptw
+     - GDS after the transition repair, sign-off slack and electrical only
+     - +58.4
+     - 0
+     - +24.0 (SS)
+     - 
+     - not run
+     - 
+
 .. _synthesis-walkers: synthesis-walkers.rst
 .. _first-placement: first-placement.rst
 .. _slice-first-signoff: slice-first-signoff.rst
@@ -165,3 +184,4 @@ standard-cell area of the level's own logic.
 .. _slice-utilization: slice-utilization.rst
 .. _first-full-pass: first-full-pass.rst
 .. _top-drc-predictor: top-drc-predictor.rst
+.. _top-clock-balance: top-clock-balance.rst

@@ -94,3 +94,32 @@ timing of every earlier record covers 9,601 of 81,207 register clock pins. On
 the de4034a layout the new timer gives func SS +70.1 ps and shift SS +379.9 ps
 of setup, and +9.6 ps of hold at FF in both modes, with every register
 clocked.
+
+Whole sign-off run of the top at commit 876692a
+-----------------------------------------------
+
+``signoff run signoff/ptw.toml -j 8`` on a clean clone at commit 876692a. The
+first attempt stopped when the machine's disk filled: its DRC ended with a
+write error on a window's GDS (errno 28), which says nothing of the layout.
+Old build folders were removed, and the run was started again from the same
+clone and build.
+
+.. code-block:: text
+
+   PASS  size, structure, design, rtl, equiv, bench, coverage, gatesim,
+         placement, lvs, mutants, crossings, grid, drc, power, parasitics,
+         slack, corners, macros
+   FAIL  electrical   11 of 13 items passed
+         fail slew/func/SS: 1 pins over; worst wr_data[373] 0.1642 ns (at most 0.16)
+         fail slew/shift/SS: 1 pins over; worst wr_data[373] 0.1642 ns (at most 0.16)
+
+Slack, from the run's reports: func SS setup +59.8 ps, hold +24.0 ps; FF
+setup +302.9 ps, hold +10.1 ps; shift SS setup +339.8 ps.
+
+The flow's own final report had shown the same port at 162.3 ps, and no stage
+repaired transitions after detailed routing. Commit 41acd70 adds that repair
+to the ECO stage, with a 5% margin: on this layout it resized 18 cells and
+added 18 buffers on 17 nets, and routed 15 nets again with no router
+violation. Sign-off's slack and electrical sessions on the repaired top
+(``--only electrical,slack``, a partial run) read the worst data transition as
+127.6 ps (``wr_data[208]``) and func SS setup +58.4 ps, hold +24.0 ps.

@@ -29,46 +29,51 @@ commit message.
 | specification, review table, protocol models | written; both models pass (`make model`) |
 | RTL of both levels | complete and frozen at dc141c5; 23,004 slice cells and 46,072 top cells after synthesis |
 | testbench | eleven runs, 27 s together in Verilator; all pass there and in the four-state simulator |
-| layout of both levels | routed, filled, GDS; slice views for the top; a timing ECO stage with nothing left to repair |
-| sign-off, slice | whole run: 26 checks pass; record failed only on the figures of the resized slice, since recorded |
-| sign-off, top | whole run: lock (N/A outside the project tree), size, structure, design, bench, coverage, gatesim, equiv, rtl, crossings, placement, lvs, drc, grid, macros, power, electrical, parasitics, slack and corners pass; mutants and slack failed only on two pending rows that the layout no longer needs (since removed); routing, ir, clocks, sdc, constrained, exceptions and record had not finished when this landed |
-| project checks | flat timing, scan shift and limits pass; skew between top registers and slices 38.2 ps against 30 |
+| layout of both levels | routed, filled, GDS; slice views for the top; an ECO stage on the routed layout that checks the top's clock balance against the slices and repairs transitions, loads and timing |
+| sign-off, slice | whole run at de4034a, whose slice layout, Liberty and LEF are unchanged since: 26 checks pass; record failed only on the figures of the resized slice, since recorded |
+| sign-off, top | whole run at 876692a: size, structure, design, rtl, equiv, bench, coverage, gatesim, placement, lvs, mutants, crossings, grid, drc, power, parasitics, slack, corners and macros pass; electrical failed on one output port's transition (164.2 ps against 160), which the ECO stage repairs since commit 41acd70 (electrical and slack pass there in a partial run); routing, ir, clocks, sdc, constrained, exceptions and record had not finished when this landed |
+| project checks | scan shift, reset unknowns, flat timing, skew and limits pass (commit 646e452 on the layout of 876692a, before the transition repair) |
 
-Open, each with its figure and reason in `signoff/pending`:
+Open (the first two stand with their figures and reasons in `signoff/pending`):
 
-- skew between the top's registers and the slices, 38.2 ps at SS against the
-  plan's 30 ps share (49.3 ps across the hierarchy against 100);
 - a resident level step takes 5 cycles against the requirement's 4 (the warm
   batch still takes 38 cycles against 48);
 - the top's own logic is 46,072 cells against the plan's 17,000;
-- the top's whole run has not yet finished its routing, IR and clock checks,
-  and no run has yet applied the release bars.
+- the top's whole run had not finished its routing, IR, clock, constraint and
+  record checks when this landed, and has not been repeated on the repaired
+  layout of commit 41acd70;
+- no run has yet applied the release bars.
 
 The weaknesses that a test does not yet reach are listed in
 [doc/design_review.rst](doc/design_review.rst) and `runs/first-full-pass.rst`:
 three slice and four top mutants of the main draws survive (four and five of
 the control draws), resets are applied at fixed phases only, and two slice
-coverage points are unreached.
+coverage points are unreached. The shift-mode flat timing of records before
+`runs/top-clock-balance.rst` covers only the registers outside the clock
+gates, since the timer used then gave the others no clock.
 
 ## Targets and results
 
-Figures come from `make signoff` on a clean clone at commit de4034a
-(`runs/first-full-pass.rst`): the whole sign-off run of each level, and the
-project's own checks on sign-off's netlists and extraction. The warm-batch
-figure is the testbench's, through sign-off.
+The slice's figures come from its whole sign-off run at commit de4034a
+(`runs/first-full-pass.rst`); its layout has not changed since. The top's come
+from its whole sign-off run on a clean clone at commit 876692a, and the
+project's own checks at commit 646e452 on sign-off's netlists and extraction of
+that layout (`runs/top-clock-balance.rst`). The top's data transition is the
+figure after the transition repair of commit 41acd70, from a partial sign-off
+run. The warm-batch figure is the testbench's, through sign-off.
 
 | target | limit | ptw_slice | ptw |
 |---|---|---|---|
-| setup, func, SS, 35 ps uncertainty, 5% OCV | >= 0 | +95.9 ps | +85.7 ps |
-| hold at SS, TT and FF, 5 ps uncertainty | >= 0 | +9.6 ps (FF) | +10.3 ps (FF) |
-| setup in shift | >= 0 | +5.64 ns | +395 ps (the reset synchronizers' 1.25 ns bound) |
-| flat timing across the hierarchy, setup / hold | >= 0 | | +72.9 ps (func SS) / +9.5 ps (func FF) |
-| data transition | 160 ps | 144.1 ps | 128.2 ps (SS) |
+| setup, func, SS, 35 ps uncertainty, 5% OCV | >= 0 | +95.9 ps | +59.8 ps (+58.4 ps after the transition repair) |
+| hold at SS, TT and FF, 5 ps uncertainty | >= 0 | +9.6 ps (FF) | +10.1 ps (FF) |
+| setup in shift | >= 0 | +5.64 ns | +339.8 ps (the reset synchronizers' 1.25 ns bound) |
+| flat timing across the hierarchy, setup / hold | >= 0 | | +52.5 ps (func SS) / +9.6 ps (FF), every register clocked |
+| data transition | 160 ps | 144.1 ps | 164.2 ps at 876692a (one output port); 127.6 ps after the repair |
 | clock slew at registers (typical) | 60 ps | 29.2 ps | not finished |
-| skew across the hierarchy | 100 ps | 23.6 ps inside a slice (40) | 49.3 ps; 38.2 ps top to slice against 30 |
+| skew across the hierarchy | 100 ps | 23.6 ps inside a slice (40) | 49.7 ps (SS); 23.9 ps top to slice (30); 5.3 ps between slice clock pins (30) |
 | slice utilization, routed | 53% | 52.9% | |
-| SLVT share of cells | 25% | 1.6% | 19.7% |
-| hold buffers, share of cell area | 10% | 5.2% | 3.7% |
+| SLVT share of cells | 25% | 1.6% | 19.6% |
+| hold buffers, share of cell area | 10% | 5.2% | 3.6% |
 | scan chain length | 600 flops | 522 | 565 |
 | static IR drop | 0.6% slice, 2.4% top | 0.42% (estimate: typical-only SRAM views) | not finished |
 | power at TT on the workload | | 31.4 mW | pass (4 of 4) |
@@ -94,22 +99,22 @@ checks at both levels, synthesizes, floorplans and places the slice afresh
 macro or an open supply), proves that placed netlist equal to the slice's RTL,
 holds it to the floorplan and scan targets, runs the early sign-off of both
 levels, and runs the project's own checks that need no layout, each beside its
-bad input. On a clean clone with an empty HOME it passed at commits fc48365
-(36 minutes) and d99e771 (26 minutes), beside other runs on the machine.
+bad input. On a clean clone with an empty HOME it passed at commit 3b985e3 in
+29 minutes, beside a whole sign-off run of the top.
 
 | target | what it does |
 |---|---|
 | `make model` | the two protocol models (needs the Debian package rumur; outside CI) |
 | `make signoff` | both levels from RTL to GDS, the sign-off runs and the project's own checks |
 | `make final-slice views-slice`, `make final-top` | a level to GDS |
-| `make own-checks` | scan shift, reset unknowns, flat timing, skew and limits on the final layouts |
+| `make own-checks` | scan shift, reset unknowns, flat timing, skew and limits on the final layouts and sign-off's extraction (5 minutes) |
 
-`make signoff` at commit de4034a, on a clean clone and beside other runs on
-the machine: 13 minutes for both levels from RTL to GDS at six threads, 37
-minutes for the slice's whole sign-off run, and more than 2 hours 15 minutes
-for the top's, which had not finished when this landed (the flow alone took 10
-minutes on a quiet machine). The project's own checks on sign-off's outputs,
-run separately, took 43 minutes, most of it flat timing.
+`make signoff` run times, on clean clones and beside other runs on the
+machine: both levels from RTL to GDS take about 10 minutes at six threads
+(9 min 45 s at commit 876692a), the slice's whole sign-off run 37 minutes (at
+de4034a), the top's more than 3 hours 20 minutes (at 876692a, with eight cores; its
+constraint audit alone ran over 80 minutes on one core), and the project's own
+checks 5 minutes. The whole target therefore takes more than 4 hours.
 
 `build/` holds every result and is never committed. Make it a link to a folder
 with room; the top's runs need several GB. Layout results repeat exactly at
@@ -124,8 +129,10 @@ The project needs these installed tools:
   and `signoff/ptw.toml`, which include the locked limits.
 - synthesis, place and route, simulation and equivalence tools, named with
   their versions and the step each runs in [tools/README.rst](tools/README.rst).
-- OpenROAD and OpenSTA (pictures, checks, flat timing), Verilator, Yosys,
-  KLayout, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
+  The place-and-route tool also times the project's flat timing and skew
+  scripts.
+- OpenROAD (pictures, the floorplan check), Verilator, Yosys, KLayout, and the
+  ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 ## Layout of the repository
 
