@@ -9,12 +9,7 @@ set balance_master BUFx12f_ASAP7_75t_L
 set balance_allowance 10.0
 
 # Find the slice clock pins by column and each tap's place
-set slice_pins {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "ptw_slice"} continue
-    regexp {([0-9]+)[^0-9]*$} [$inst getName] -> number
-    dict lappend slice_pins [expr {$number % 4}] [$inst getName]/clk
-}
+set slice_pins [dict map {column slices} [slices_by_column] { lmap slice $slices { string cat $slice /clk } }]
 
 # Mean arrival of a column's slice registers at the slow corner: each pin's arrival and the slices' insertion
 # delay at its transition

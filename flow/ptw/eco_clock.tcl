@@ -13,12 +13,7 @@ set eco_clock_master BUFx12f_ASAP7_75t_L
 set eco_clock_allowance 3.0
 
 # Slices by column
-set eco_slices {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "ptw_slice"} continue
-    regexp {([0-9]+)[^0-9]*$} [$inst getName] -> number
-    dict lappend eco_slices [expr {$number % 4}] [$inst getName]
-}
+set eco_slices [slices_by_column]
 
 # Middle of the early and late arrival of a pin at a corner
 proc eco_arrival {name scene} {

@@ -84,3 +84,14 @@ proc slice_insertion_at {scene transition} {
     lassign [lindex $points $index] x1 y1
     return [expr {$y0 + ($y1 - $y0) * ($transition - $x0) / ($x1 - $x0)}]
 }
+
+# The slice instances by column, from the number that ends each name: columns 0 to 3, two slices each
+proc slices_by_column {} {
+    set columns {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne "ptw_slice"} continue
+        regexp {([0-9]+)[^0-9]*$} [$inst getName] -> number
+        dict lappend columns [expr {$number % 4}] [$inst getName]
+    }
+    return $columns
+}
