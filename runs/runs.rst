@@ -157,7 +157,7 @@ standard-cell area of the level's own logic.
 
    * - `top-clock-balance`_ (876692a)
      - ptw
-     - GDS, whole sign-off run
+     - GDS, whole sign-off run (routing, clock and constraint checks unfinished)
      - +59.8
      - 0
      - +10.1 (FF)

@@ -109,9 +109,16 @@ clone and build.
    PASS  size, structure, design, rtl, equiv, bench, coverage, gatesim,
          placement, lvs, mutants, crossings, grid, drc, power, parasitics,
          slack, corners, macros
+   PASS  ir           2 of 2 items passed, 13741 s
+         (top's own static drop 0.29% on VDD, 0.26% on VSS, at TT)
    FAIL  electrical   11 of 13 items passed
          fail slew/func/SS: 1 pins over; worst wr_data[373] 0.1642 ns (at most 0.16)
          fail slew/shift/SS: 1 pins over; worst wr_data[373] 0.1642 ns (at most 0.16)
+
+The run had not finished when these records were written, after more than 4
+hours: its first constraint audit took over 80 minutes on one core, and the
+second was running, with routing, clocks, sdc, constrained, exceptions and
+record still to come.
 
 Slack, from the run's reports: func SS setup +59.8 ps, hold +24.0 ps; FF
 setup +302.9 ps, hold +10.1 ps; shift SS setup +339.8 ps.

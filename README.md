@@ -31,7 +31,7 @@ commit message.
 | testbench | eleven runs, 27 s together in Verilator; all pass there and in the four-state simulator |
 | layout of both levels | routed, filled, GDS; slice views for the top; an ECO stage on the routed layout that checks the top's clock balance against the slices and repairs transitions, loads and timing |
 | sign-off, slice | whole run at de4034a, whose slice layout, Liberty and LEF are unchanged since: 26 checks pass; record failed only on the figures of the resized slice, since recorded |
-| sign-off, top | whole run at 876692a: size, structure, design, rtl, equiv, bench, coverage, gatesim, placement, lvs, mutants, crossings, grid, drc, power, parasitics, slack, corners and macros pass; electrical failed on one output port's transition (164.2 ps against 160), which the ECO stage repairs since commit 41acd70 (electrical and slack pass there in a partial run); routing, ir, clocks, sdc, constrained, exceptions and record had not finished when this landed |
+| sign-off, top | whole run at 876692a: size, structure, design, rtl, equiv, bench, coverage, gatesim, placement, lvs, mutants, crossings, grid, drc, power, parasitics, slack, corners, macros and ir pass; electrical failed on one output port's transition (164.2 ps against 160), which the ECO stage repairs since commit 41acd70 (electrical and slack pass there in a partial run); routing, clocks, sdc, constrained, exceptions and record had not finished when this landed, after more than 4 hours |
 | project checks | scan shift, reset unknowns, flat timing, skew and limits pass (commit 646e452 on the layout of 876692a, before the transition repair) |
 
 Open (the first two stand with their figures and reasons in `signoff/pending`):
@@ -39,7 +39,7 @@ Open (the first two stand with their figures and reasons in `signoff/pending`):
 - a resident level step takes 5 cycles against the requirement's 4 (the warm
   batch still takes 38 cycles against 48);
 - the top's own logic is 46,072 cells against the plan's 17,000;
-- the top's whole run had not finished its routing, IR, clock, constraint and
+- the top's whole run had not finished its routing, clock, constraint and
   record checks when this landed, and has not been repeated on the repaired
   layout of commit 41acd70;
 - no run has yet applied the release bars.
@@ -75,7 +75,7 @@ run. The warm-batch figure is the testbench's, through sign-off.
 | SLVT share of cells | 25% | 1.6% | 19.6% |
 | hold buffers, share of cell area | 10% | 5.2% | 3.6% |
 | scan chain length | 600 flops | 522 | 565 |
-| static IR drop | 0.6% slice, 2.4% top | 0.42% (estimate: typical-only SRAM views) | not finished |
+| static IR drop | 0.6% slice, 2.4% top | 0.42% (estimate: typical-only SRAM views) | 0.29% VDD, 0.26% VSS (the top's own drop, at TT) |
 | power at TT on the workload | | 31.4 mW | pass (4 of 4) |
 | DRC and LVS | clean | pass | pass |
 | warm batch of 32 four-level walks | 48 cycles | 38 | |
@@ -99,8 +99,8 @@ checks at both levels, synthesizes, floorplans and places the slice afresh
 macro or an open supply), proves that placed netlist equal to the slice's RTL,
 holds it to the floorplan and scan targets, runs the early sign-off of both
 levels, and runs the project's own checks that need no layout, each beside its
-bad input. On a clean clone with an empty HOME it passed at commit 3b985e3 in
-29 minutes, beside a whole sign-off run of the top.
+bad input. On a clean clone with an empty HOME it passed at commits 3b985e3
+(29 minutes) and c27be05 (25 minutes), beside a whole sign-off run of the top.
 
 | target | what it does |
 |---|---|
@@ -112,9 +112,9 @@ bad input. On a clean clone with an empty HOME it passed at commit 3b985e3 in
 `make signoff` run times, on clean clones and beside other runs on the
 machine: both levels from RTL to GDS take about 10 minutes at six threads
 (9 min 45 s at commit 876692a), the slice's whole sign-off run 37 minutes (at
-de4034a), the top's more than 3 hours 20 minutes (at 876692a, with eight cores; its
-constraint audit alone ran over 80 minutes on one core), and the project's own
-checks 5 minutes. The whole target therefore takes more than 4 hours.
+de4034a), the top's more than 4 hours (at 876692a, with eight cores; not finished: each
+of its constraint audits runs over an hour on one core), and the project's own
+checks 5 minutes. The whole target therefore takes more than 5 hours.
 
 `build/` holds every result and is never committed. Make it a link to a folder
 with room; the top's runs need several GB. Layout results repeat exactly at
