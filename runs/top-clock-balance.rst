@@ -98,6 +98,11 @@ clocked.
 Whole sign-off run of the top at commit 876692a
 -----------------------------------------------
 
+A whole run of the de4034a layout, on a clean clone at commit 4736d7e, was
+started first and stopped after 42 minutes, once the balance above was ready.
+By then it had passed size, structure, design, equiv, rtl, bench, coverage,
+crossings, gatesim and mutants.
+
 ``signoff run signoff/ptw.toml -j 8`` on a clean clone at commit 876692a. The
 first attempt stopped when the machine's disk filled: its DRC ended with a
 write error on a window's GDS (errno 28), which says nothing of the layout.
