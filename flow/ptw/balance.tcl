@@ -8,7 +8,7 @@ set block [ord::get_db_block]
 set balance_master BUFx12f_ASAP7_75t_L
 set balance_allowance 10.0
 
-# Find the slice clock pins by column and each tap's place
+# The slice clock pins by column; each tap is found by its name below
 set slice_pins [dict map {column slices} [slices_by_column] { lmap slice $slices { string cat $slice /clk } }]
 
 # Mean arrival of a column's slice registers at the slow corner: each pin's arrival and the slices' insertion
