@@ -84,7 +84,8 @@
       "+test=random +seed=11",
       "+test=random +seed=12",
       "+test=writeback",
-      "+test=victims"
+      "+test=victims",
+      "+test=limits"
     ]
   },
   "spec": "doc/interface.rst",

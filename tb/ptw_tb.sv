@@ -8,6 +8,9 @@ module ptw_tb;
   // Cycles from rst_n at the pin to quiet ports: two synchronizer flops, the registered
   // reset to the slices, the port register and one cycle of margin
   localparam int RESET_LAG = 6;
+  // Cycles of rst_n low at the pin after which the ports are quiet: two synchronizer flops, the
+  // clk-domain reset register, the port register and the monitor's own sample
+  localparam int QUIET_LAG = 5;
 
   // Tasks change inputs 100 ps after an edge. Driven at the edge itself, from a task, they
   // race the design's flops in some simulators.
@@ -209,9 +212,14 @@ module ptw_tb;
   } invalidate_t;
   invalidate_t invalidate_log [$];
 
-  // Counters for the report
+  // Counters for the report, and for WALKS and ERRORS, which rst_n clears
   int records_seen = 0;
   int error_records_seen = 0;
+  int records_since_reset = 0;
+  int error_records_since_reset = 0;
+
+  // Commands taken since the last rst_n reached the logic. No read may leave before the first.
+  bit command_since_reset = 0;
   int writes_seen = 0;
   int warm_worst = -1;
 
@@ -341,6 +349,8 @@ module ptw_tb;
     seen.slot = record[56:54];
     records_seen++;
     error_records_seen += record[15:13] != STATUS_DONE;
+    records_since_reset++;
+    error_records_since_reset += record[15:13] != STATUS_DONE;
     if (record[63:57] != 0) begin
       fail($sformatf("record %h: bits 63:57 not zero", record));
     end
@@ -439,11 +449,14 @@ module ptw_tb;
     if (longint'(now) == abort_due) begin
       reset_acted = 1;
       drain_armed = 1;
+      command_since_reset = 0;
+      records_since_reset = 0;
+      error_records_since_reset = 0;
       abort_batches();
     end
 
     // Nothing is transferred while the logic is in reset
-    if (reset_low >= RESET_LAG) begin
+    if (reset_low >= QUIET_LAG) begin
       if (cmd_ready !== 0 || rdreq_valid !== 0 || wr_valid !== 0 || bi_req_valid !== 0 || cpl_valid !== 0) begin
         fail($sformatf("port active in reset: cmd_ready %b rdreq_valid %b wr_valid %b bi_req_valid %b cpl_valid %b",
                        cmd_ready, rdreq_valid, wr_valid, bi_req_valid, cpl_valid));
@@ -505,10 +518,18 @@ module ptw_tb;
         end
       end
 
+      // Commands
+      if (cmd_valid === 1 && cmd_ready === 1) begin
+        command_since_reset = 1;
+      end
+
       // Read requests
       if (rdreq_valid === 1 && rdreq_ready === 1) begin
         longint unsigned line = longint'(rdreq_addr);
         last_progress = longint'(now);
+        if (!command_since_reset && longint'(now) > abort_due) begin
+          fail($sformatf("read of line %h with tag %h, and no command taken since rst_n", rdreq_addr, rdreq_tag));
+        end
         if (read_open[rdreq_tag]) begin
           fail($sformatf("read tag %h reused while outstanding (line %h)", rdreq_tag, rdreq_addr));
         end
@@ -788,15 +809,17 @@ module ptw_tb;
     end
   endtask
 
+  logic [7:0] config_age_cap = 8'h40;
+
   task automatic configure(longint unsigned base, longint unsigned window, int slot_offset, bit prefetch);
-    $display("cycle %0d: configure base %h window %h lines, slot offset %0d, prefetch %0d", now, base, window,
-             slot_offset, prefetch);
+    $display("cycle %0d: configure base %h window %h lines, slot offset %0d, prefetch %0d, age cap %0d", now, base,
+             window, slot_offset, prefetch, config_age_cap);
     register_write(ADDRESS_BASE_LO, base[31:0]);
     register_write(ADDRESS_BASE_HI, base[63:32]);
     register_write(ADDRESS_WINDOW_LO, window[31:0]);
     register_write(ADDRESS_WINDOW_HI, {30'd0, window[33:32]});
     register_write(ADDRESS_SLOT_OFFSET, slot_offset);
-    register_write(ADDRESS_CONTROL, {16'd0, 8'h40, 6'd0, prefetch, 1'b1});
+    register_write(ADDRESS_CONTROL, {16'd0, config_age_cap, 6'd0, prefetch, 1'b1});
     config_base = base;
     config_window = window;
     config_slot_offset = slot_offset;
@@ -2201,6 +2224,349 @@ module ptw_tb;
     end
   endtask
 
+  // Test: limits of the window, the batch slots, the tracker, the bank scheduler and the predictor
+  task automatic test_limits();
+    window_ends();
+    eight_batches();
+    scheduler_candidates();
+    prediction_aliases();
+  endtask
+
+  // Test part: roots just inside and just past an unaligned window end, in every slice
+  task automatic window_ends();
+    localparam longint unsigned WINDOW = 64'h4000_45A5;
+    longint unsigned inner_root [8];
+    longint unsigned outer_root [8];
+    configure(KERNEL_BASE, WINDOW, 40, 0);
+    for (int slice = 0; slice < 8; slice++) begin
+      longint unsigned lines = 1;
+      while (slice_of((WINDOW - lines) << 6) != slice[2:0]) begin
+        lines += 16;
+      end
+      inner_root[slice] = (WINDOW - lines) << 6;
+      lines = 0;
+      while (slice_of((WINDOW + lines) << 6) != slice[2:0]) begin
+        lines += 16;
+      end
+      outer_root[slice] = (WINDOW + lines) << 6;
+      if (inner_root[slice] < ((WINDOW - 16384) << 6)) begin
+        fail($sformatf("bench: root %h of slice %0d is not in the window's last 16384 lines", inner_root[slice], slice));
+      end
+      fill_node(inner_root[slice], 0, 0, 1);
+      own_lines(inner_root[slice], slice[2:0]);
+      host_write(slot_address(inner_root[slice], 5), new_page());
+    end
+    $display("cycle %0d: roots in the last lines of window %h and past its end, in every slice", now, WINDOW);
+    for (int slice = 0; slice < 8; slice++) begin
+      add_walk(inner_root[slice], 5, 1, tombstone_for(sequence_next, 2 * slice));
+      add_walk(outer_root[slice], 5, 1, tombstone_for(sequence_next, 2 * slice + 1));
+    end
+    run_batch(16, 0);
+    wait_idle(1);
+  endtask
+
+  // Test part: eight batches in flight with their back-invalidates held, then every tracker entry
+  // waiting to send at once, then every record waiting on a held completion port
+  task automatic eight_batches();
+    longint unsigned roots [32];
+    longint unsigned indexes [32];
+    bit tag_seen [32];
+    int writes_before;
+    int waited;
+    configure(KERNEL_BASE, 64'd1 << 30, 40, 0);
+    invalidate_cycles = 60;
+    invalidate_jitter = 10;
+    for (int walk = 0; walk < 32; walk++) begin
+      roots[walk] = new_root(walk % 8);
+      indexes[walk] = add_page(roots[walk], 1);
+    end
+
+    // Hold bi_req_ready and cpl_ready low while eight batches of four walks write
+    invalidate_stall_percent = 100;
+    completion_stall_percent = 100;
+    writes_before = writes_seen;
+    for (int batch = 0; batch < 8; batch++) begin
+      for (int walk = 0; walk < 4; walk++) begin
+        add_walk(roots[4 * batch + walk], indexes[4 * batch + walk], 1, tombstone_for(sequence_next, walk));
+      end
+      run_batch(4, 0);
+    end
+    waited = 0;
+    while (writes_seen - writes_before < 32 && waited < 3000) begin
+      @(posedge clk);
+      waited++;
+    end
+    repeat (10) @(posedge clk);
+    $display("cycle %0d: %0d batches in flight, %0d writes taken, back-invalidates held", now, live_batches,
+             writes_seen - writes_before);
+    if (live_batches != 8 || writes_seen - writes_before != 32 || invalidate_log.size() != 0) begin
+      fail("eight-batch case not reached: not every batch in flight with its writes taken and no invalidate sent");
+    end
+
+    // Release the back-invalidates, which leave lowest entry first after the two already issued
+    invalidate_stall_percent = 0;
+    waited = 0;
+    while (invalidate_log.size() < 32 && waited < 1000) begin
+      @(posedge clk);
+      waited++;
+    end
+    tag_seen = '{default: 0};
+    foreach (invalidate_log[i]) begin
+      if (tag_seen[invalidate_log[i].tag]) begin
+        fail($sformatf("invalidate tag %0d sent twice for one backlog", invalidate_log[i].tag));
+      end
+      tag_seen[invalidate_log[i].tag] = 1;
+      if (i >= 3 && invalidate_log[i].tag <= invalidate_log[i - 1].tag) begin
+        fail($sformatf("invalidate tag %0d sent after tag %0d while both entries waited", invalidate_log[i].tag,
+                       invalidate_log[i - 1].tag));
+      end
+    end
+    if (invalidate_log.size() != 32) begin
+      fail($sformatf("%0d back-invalidates sent for 32 writes", invalidate_log.size()));
+    end
+
+    // Release the completion port once every response is in
+    waited = 0;
+    while (host_outstanding > 0 && waited < 1000) begin
+      @(posedge clk);
+      waited++;
+    end
+    repeat (10) @(posedge clk);
+    $display("cycle %0d: responses in, release cpl_ready", now);
+    completion_stall_percent = 0;
+    wait_idle(1);
+  endtask
+
+  // Test part: with rdreq_ready low, eight reads wait in the scheduler behind the presented one,
+  // and the last to arrive is made the only open-row hit
+  task automatic scheduler_candidates();
+    longint unsigned roots [9];
+    longint unsigned indexes [9];
+    longint unsigned lines [9];
+    longint unsigned first;
+    longint unsigned presented;
+    bit shared;
+    int id;
+    int waited;
+    config_age_cap = 8'hFF;
+    configure(KERNEL_BASE, 64'd1 << 30, 40, 0);
+    config_age_cap = 8'h40;
+    for (int walk = 0; walk < 9; walk++) begin
+      do begin
+        roots[walk] = new_root(walk % 8);
+        indexes[walk] = add_page(roots[walk], 1);
+        lines[walk] = slot_address(roots[walk], indexes[walk]) >> 6;
+        shared = 0;
+        for (int other = 0; other < walk; other++) begin
+          shared |= walk == 8 && bank_of(lines[other]) == bank_of(lines[8]) && row_of(lines[other]) == row_of(lines[8]);
+        end
+      end while (shared);
+    end
+
+    // Fetch the arguments, then hold rdreq_ready low and deal the walks, the ninth last
+    first = argument_next >> 6;
+    for (int line = 0; line < 5; line++) begin
+      held_line[first + line] = 1;
+    end
+    for (int walk = 0; walk < 9; walk++) begin
+      add_walk(roots[walk], indexes[walk], 1, tombstone_for(sequence_next, walk));
+    end
+    issue_batch(9, 0, 0, id);
+    waited = 0;
+    while (batch_fetched[id] != 16'h001F && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    read_stall_percent = 100;
+    precharge_percent = 0;
+    bank_override_state = '0;
+    bank_override = 1;
+    repeat (2) @(posedge clk);
+    for (int line = 0; line < 4; line++) begin
+      held_line.delete(first + line);
+    end
+    repeat (80) @(posedge clk);
+    held_line.delete(first + 4);
+    repeat (80) @(posedge clk);
+    presented = rdreq_addr;
+    if (rdreq_valid !== 1 || presented == lines[8]) begin
+      fail("scheduler case not reached: no read presented, or the last read presented first");
+    end
+
+    // Open the last read's row, then release rdreq_ready
+    bank_override_state[17 * bank_of(lines[8]) +: 17] = {1'b1, row_of(lines[8])};
+    repeat (4) @(posedge clk);
+    slice_read_lines.delete();
+    $display("cycle %0d: line %h presented, line %h arrived last and is the only open-row hit", now, presented,
+             lines[8]);
+    read_stall_percent = 0;
+    wait_idle(1);
+    bank_override = 0;
+    precharge_percent = 2;
+    $display("cycle %0d: slice reads:%s", now, line_list(slice_read_lines));
+    if (slice_read_lines.size() != 9 || slice_read_lines[0] != presented || slice_read_lines[1] != lines[8]) begin
+      fail($sformatf("eight candidates: slice reads%s, expected %h presented, then the open-row hit %h",
+                     line_list(slice_read_lines), presented, lines[8]));
+    end
+  endtask
+
+  // Test part: in every slice, a root above 256 GB that shares a trained predictor entry, and one whose
+  // child is out of reach, then one more fill and walks over a set that holds four lines
+  task automatic prediction_aliases();
+    localparam longint unsigned WINDOW_LINES = 64'h1_0100_0000;
+    longint unsigned near_root [8];
+    longint unsigned near_index [8];
+    longint unsigned alias_root [8];
+    longint unsigned far_root [8];
+    longint unsigned far_index [8];
+    longint unsigned set_root [8][3];
+    longint unsigned set_index [8][3];
+    longint unsigned last_root [8];
+    longint unsigned last_index [8];
+    longint unsigned last_lines [$];
+    int id;
+    int records_before;
+    int waited;
+    configure(KERNEL_BASE, WINDOW_LINES, 40, 1);
+    tree_next = TREE_REGION + 64'h800_0000;
+    for (int slice = 0; slice < 8; slice++) begin
+      longint unsigned child;
+      longint unsigned set;
+      longint unsigned hash;
+      longint unsigned line;
+      longint unsigned root_set;
+      int digit;
+      bit found;
+
+      // Near root: its child slot line picks the set, its own slot line lies in another
+      near_root[slice] = new_root(slice);
+      child = allocate(node_stride);
+      fill_node(child, near_root[slice], 0, 1);
+      own_lines(child, slice[2:0]);
+      set = cache_set(slot_address(child, 9) >> 6);
+      digit = 0;
+      while (cache_set(slot_address(near_root[slice], digit) >> 6) == set) begin
+        digit++;
+      end
+      root_set = cache_set(slot_address(near_root[slice], digit) >> 6);
+      host_write(slot_address(near_root[slice], digit), (child + config_base) | 2);
+      host_write(slot_address(child, 9), new_page());
+      near_index[slice] = (longint'(digit) << 6) | 9;
+      hash = predictor_index(near_root[slice] >> 6, 0);
+
+      // Alias root above 256 GB with the near root's predictor entry
+      found = 0;
+      for (int high = 0; high < 256 && !found; high++) begin
+        line = (64'd1 << 32) | ((64'h40 + 2 * slice) << 16) | (longint'(high) << 8);
+        line |= (hash ^ predictor_index(line, 0)) & 255;
+        found = slice_of(line << 6) == slice[2:0] && cache_set(slot_address(line << 6, 22) >> 6) != set;
+      end
+      alias_root[slice] = line << 6;
+      if (!found || predictor_index(line, 0) != hash) begin
+        fail($sformatf("bench: no alias root for slice %0d", slice));
+      end
+      fill_node(alias_root[slice], 0, 0, 0);
+      own_lines(alias_root[slice], slice[2:0]);
+      host_write(slot_address(alias_root[slice], 22), 0);
+
+      // Far root above 256 GB with its child below, in another predictor entry
+      found = 0;
+      for (int low = 0; low < 4096 && !found; low++) begin
+        line = (64'd1 << 32) | ((64'h80 + 2 * slice) << 16) | (longint'(low) << 4);
+        found = slice_of(line << 6) == slice[2:0] && predictor_index(line, 0) != hash &&
+                cache_set(slot_address(line << 6, 21) >> 6) != set;
+      end
+      far_root[slice] = line << 6;
+      fill_node(far_root[slice], 0, 0, 0);
+      own_lines(far_root[slice], slice[2:0]);
+      child = 64'h0800_0000 + 64'h1000 * slice;
+      fill_node(child, far_root[slice], 0, 1);
+      own_lines(child, slice[2:0]);
+      digit = 9;
+      while (cache_set(slot_address(child, digit) >> 6) == set) begin
+        digit++;
+      end
+      host_write(slot_address(far_root[slice], 21), (child + config_base) | 2);
+      host_write(slot_address(far_root[slice], 22), 0);
+      host_write(slot_address(child, digit), new_page());
+      far_index[slice] = (64'd21 << 6) | longint'(digit);
+
+      // Three more lines of the set, and a cold line elsewhere
+      for (int k = 0; k < 3; k++) begin
+        set_root[slice][k] = set_leaf_tree(slice, set, set_index[slice][k]);
+      end
+      do begin
+        last_root[slice] = new_root(slice);
+        last_index[slice] = add_page(last_root[slice], 1);
+        line = slot_address(last_root[slice], last_index[slice]) >> 6;
+      end while (cache_set(line) == set || cache_set(line) == root_set);
+      last_lines.push_back(line);
+    end
+
+    // Train the near roots and read the other roots' lines after a flush
+    for (int slice = 0; slice < 8; slice++) begin
+      add_walk(near_root[slice], near_index[slice], 2, tombstone_for(sequence_next, 3 * slice));
+      add_walk(alias_root[slice], 64'd22 << 6, 2, tombstone_for(sequence_next, 3 * slice + 1));
+      add_walk(far_root[slice], far_index[slice], 2, tombstone_for(sequence_next, 3 * slice + 2));
+    end
+    run_batch(24, 1);
+    wait_idle(1);
+    for (int slice = 0; slice < 8; slice++) begin
+      for (int k = 0; k < 3; k++) begin
+        add_walk(set_root[slice][k], set_index[slice][k], 1, tombstone_for(sequence_next, 3 * slice + k));
+      end
+    end
+    run_batch(24, 0);
+    wait_idle(1);
+
+    // Predict the alias line, which lies outside the window, and walk to the out-of-reach child's parent,
+    // then let the cold lines' fills in
+    $display("cycle %0d: alias predictions past the window and out-of-reach parents in every slice", now);
+    slice_read_lines.delete();
+    foreach (last_lines[i]) begin
+      held_line[last_lines[i]] = 1;
+    end
+    for (int slice = 0; slice < 8; slice++) begin
+      add_walk(alias_root[slice], 64'd22 << 6, 2, tombstone_for(sequence_next, 3 * slice));
+      add_walk(far_root[slice], 64'd22 << 6, 2, tombstone_for(sequence_next, 3 * slice + 1));
+      add_walk(last_root[slice], last_index[slice], 1, tombstone_for(sequence_next, 3 * slice + 2));
+    end
+    records_before = records_seen;
+    issue_batch(24, 0, 0, id);
+    waited = 0;
+    while (records_seen - records_before < 16 && waited < 3000) begin
+      @(posedge clk);
+      waited++;
+    end
+    held_line.delete();
+    wait_idle(1);
+    $display("cycle %0d: slice reads:%s", now, line_list(slice_read_lines));
+    if (slice_read_lines.size() != 8) begin
+      fail($sformatf("alias and out-of-reach predictions: slice read lines%s, expected only the cold lines%s",
+                     line_list(slice_read_lines), line_list(last_lines)));
+    end
+    foreach (last_lines[i]) begin
+      if (line_count(slice_read_lines, last_lines[i]) != 1) begin
+        fail($sformatf("cold line %h read %0d times", last_lines[i], line_count(slice_read_lines, last_lines[i])));
+      end
+    end
+
+    // Walk the four lines of each set, which stay cached
+    slice_read_lines.delete();
+    for (int slice = 0; slice < 8; slice++) begin
+      add_walk(near_root[slice], near_index[slice], 2, tombstone_for(sequence_next, 4 * slice));
+      for (int k = 0; k < 3; k++) begin
+        add_walk(set_root[slice][k], set_index[slice][k], 1, tombstone_for(sequence_next, 4 * slice + 1 + k));
+      end
+    end
+    run_batch(32, 0);
+    wait_idle(1);
+    $display("cycle %0d: slice reads:%s", now, line_list(slice_read_lines));
+    if (slice_read_lines.size() != 0) begin
+      fail($sformatf("sets holding four lines: walks over them read%s", line_list(slice_read_lines)));
+    end
+  endtask
+
   // Run selection
   string test;
   bit selected = 0;
@@ -2218,7 +2584,7 @@ module ptw_tb;
     reset_both();
     case (test)
       "workload", "reset_clk", "reset_reg", "errors",
-      "backpressure", "orderings", "prefetch", "random", "writeback", "victims": selected = 1;
+      "backpressure", "orderings", "prefetch", "random", "writeback", "victims", "limits": selected = 1;
       default: begin
         fail($sformatf("unknown test %s", test));
         finish_run();
@@ -2304,6 +2670,14 @@ module ptw_tb;
     wait (selected);
     if (test == "victims") begin
       test_victims();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (selected);
+    if (test == "limits") begin
+      test_limits();
       finish_run();
     end
   end

@@ -99,6 +99,9 @@ module ptw_tb_channel (
     if (chance(precharge_percent)) begin
       bank_state[17 * random_below(32) + 16] <= 0;
     end
+    if (bank_override) begin
+      bank_state <= bank_override_state;
+    end
     channel_outstanding = pending.size();
 
     rdreq_ready <= !chance(read_stall_percent);

@@ -86,6 +86,10 @@ package ptw_tb_pkg;
   int channel_outstanding = 0;
   int host_outstanding = 0;
 
+  // Bank state that the channel drives in place of its own while set
+  bit bank_override = 0;
+  logic [543:0] bank_override_state = '0;
+
   // Set by the monitor once the first rst_n has reached the logic. The models take no
   // transfer before it, because a design that starts from a random state drives its ports at random.
   bit reset_acted = 0;
