@@ -87,11 +87,14 @@ module ptw_read_hold
   end
 
 `ifndef SYNTHESIS
-  // Start checking at the first reset, since state before it is arbitrary
+  // Start checking after four cycles of reset. State before it is arbitrary, and the
+  // reset flops ahead of this block can pulse rst_n low for fewer from their own state.
+  logic [1:0] reset_cycles = '0;
   logic checks_on = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    reset_cycles <= rst_n ? 2'd0 : reset_cycles + 2'(reset_cycles != 2'd3);
+    if (!rst_n && reset_cycles == 2'd3) begin
       checks_on <= 1'b1;
     end
   end
