@@ -91,9 +91,13 @@ module ptw_slice_queue
   logic [1:0] reset_cycles = '0;
   logic checks_on = 1'b0;
 
+  // Count only a known low, so that an unknown rst_n in four-state simulation restarts the count
   always_ff @(posedge clk) begin
-    reset_cycles <= rst_n ? 2'd0 : reset_cycles + 2'(reset_cycles != 2'd3);
-    if (!rst_n && reset_cycles == 2'd3) begin
+    if (rst_n !== 1'b0) begin
+      reset_cycles <= '0;
+    end else if (reset_cycles != 2'd3) begin
+      reset_cycles <= reset_cycles + 2'd1;
+    end else begin
       checks_on <= 1'b1;
     end
   end
