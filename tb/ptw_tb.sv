@@ -223,6 +223,11 @@ module ptw_tb;
   int writes_seen = 0;
   int warm_worst = -1;
 
+  // Batch of the command held on cmd_*, which a reset does not drop, and the clk domain's copy of
+  // CONTROL.enable at 0
+  int presented_id = -1;
+  bit enable_off = 0;
+
   function automatic int old_outstanding();
     int count = 0;
     for (int tag = 0; tag < 256; tag++) begin
@@ -295,7 +300,7 @@ module ptw_tb;
   // Drop every live batch when rst_n has reached the logic
   function automatic void abort_batches();
     for (int id = 0; id < BATCHES; id++) begin
-      if (batch_live[id] && batch_sequence[id] < reset_sequence) begin
+      if (batch_live[id] && batch_sequence[id] < reset_sequence && id != presented_id) begin
         batch_live[id] = 0;
         live_batches--;
         $display("cycle %0d: batch %0d dropped by rst_n (%0d of %0d records)", now, id, batch_records[id],
@@ -519,6 +524,9 @@ module ptw_tb;
       end
 
       // Commands
+      if (enable_off && cmd_ready === 1) begin
+        fail("cmd_ready high while CONTROL.enable is 0");
+      end
       if (cmd_valid === 1 && cmd_ready === 1) begin
         command_since_reset = 1;
       end
@@ -864,13 +872,20 @@ module ptw_tb;
     #(DRIVE_DELAY);
     cmd_data = {79'd0, flush, id[7:0], 1'b0, 5'(walks - 1), batch_first_line[id][33:0]};
     cmd_valid = 1;
+    presented_id = id;
     @(posedge clk);
     while (cmd_ready !== 1) begin
       @(posedge clk);
     end
     #(DRIVE_DELAY);
     cmd_valid = 0;
+    presented_id = -1;
   endtask
+
+  // Delay from a clk edge to a random point within the cycle
+  function automatic realtime clk_phase();
+    return 2.0 * clk_half * (0.04 + 0.0092 * real'(random_below(101)));
+  endfunction
 
   task automatic run_batch(int walks, bit flush);
     int id;
@@ -991,7 +1006,7 @@ module ptw_tb;
     if (channel_outstanding == 0 || host_outstanding == 0) begin
       fail("reset case not reached: no read or no back-invalidate outstanding");
     end
-    #0.3;
+    #(clk_phase());
     rst_n = 0;
     repeat (12) @(posedge clk);
     for (int walk = 32; walk < 64; walk++) begin
@@ -1033,7 +1048,7 @@ module ptw_tb;
     if (writes_seen == writes_before) begin
       fail("owed invalidate case not reached: no write accepted");
     end
-    #0.3;
+    #(clk_phase());
     rst_n = 0;
     $display("cycle %0d: rst_n asserted for four cycles with a back-invalidate owed", now);
     repeat (4) @(posedge clk);
@@ -1051,6 +1066,56 @@ module ptw_tb;
     #(DRIVE_DELAY);
     cmd_valid = 0;
     $display("cycle %0d: command taken after the owed back-invalidate", now);
+    wait_idle(1);
+
+    // Hold a command on cmd_* through rst_n pulses at random phases while CONTROL.enable is 0.
+    // Each reset leaves the clk domain's copy at its reset values, with enable at 1, until the
+    // first handshake after it, so none of them may let the command in.
+    register_write(ADDRESS_CONTROL, {16'd0, config_age_cap, 6'd0, config_prefetch, 1'b0});
+    wait_config();
+    enable_off = 1;
+    for (int walk = 0; walk < 4; walk++) begin
+      add_walk(roots[walk], indexes[walk], 4, tombstone_for(sequence_next, walk));
+    end
+    host_write_back();
+    flush_needed = 0;
+    id = prepare_batch(4, 0);
+    #(DRIVE_DELAY);
+    cmd_data = {79'd0, 1'b0, id[7:0], 1'b0, 5'd3, batch_first_line[id][33:0]};
+    cmd_valid = 1;
+    presented_id = id;
+    for (int pulse = 0; pulse < 6; pulse++) begin
+      int low = 4 + int'(random_below(6));
+      int gap = 30 + int'(random_below(150));
+      realtime fall = clk_phase();
+      realtime rise = clk_phase();
+      @(posedge clk);
+      #(fall);
+      rst_n = 0;
+      repeat (low) @(posedge clk);
+      #(rise);
+      rst_n = 1;
+      $display("cycle %0d: rst_n pulse of %0d cycles, %.2f ns and %.2f ns after the edges, CONTROL.enable at 0",
+               now, low, fall, rise);
+      repeat (gap) @(posedge clk);
+    end
+    repeat (100) @(posedge clk);
+
+    // Enable the block, and the command held through the resets is taken, possibly before the write ends
+    enable_off = 0;
+    fork
+      register_write(ADDRESS_CONTROL, {16'd0, config_age_cap, 6'd0, config_prefetch, 1'b1});
+      begin
+        @(posedge clk);
+        while (cmd_ready !== 1) begin
+          @(posedge clk);
+        end
+        #(DRIVE_DELAY);
+        cmd_valid = 0;
+        presented_id = -1;
+      end
+    join
+    $display("cycle %0d: command held through the resets taken once CONTROL.enable is 1", now);
     wait_idle(1);
   endtask
 
@@ -1077,8 +1142,10 @@ module ptw_tb;
       @(posedge clk);
       waited++;
     end
+
+    // Assert reg_rst_n at a random point of the reg_clk cycle
     @(posedge reg_clk);
-    #2.7;
+    #(0.1 + 0.1 * real'(random_below(98)));
     reg_rst_n = 0;
     $display("cycle %0d: reg_rst_n asserted with %0d batches in flight", now, live_batches);
     repeat (6) @(posedge reg_clk);
@@ -1862,6 +1929,29 @@ module ptw_tb;
     return root;
   endfunction
 
+  // Two-level tree of slice 0 whose root slot lies on a line of the set and whose leaf slot does not
+  function automatic longint unsigned turn_tree(longint unsigned set, output longint unsigned index);
+    longint unsigned root;
+    longint unsigned child;
+    int digit;
+    int leaf_digit;
+    do begin
+      root = new_root(0);
+      digit = cache_set_digit(root, set);
+    end while (digit < 0);
+    child = allocate(node_stride);
+    fill_node(child, root, 0, 1);
+    own_lines(child, slice_of(root));
+    host_write(slot_address(root, digit), (child + config_base) | 2);
+    leaf_digit = 0;
+    while (cache_set(slot_address(child, leaf_digit) >> 6) == set) begin
+      leaf_digit++;
+    end
+    host_write(slot_address(child, leaf_digit), new_page());
+    index = (longint'(digit) << 6) | longint'(leaf_digit);
+    return root;
+  endfunction
+
   function automatic int cache_set_digit(longint unsigned node, longint unsigned set);
     for (int digit = 0; digit < 64; digit++) begin
       if (cache_set(slot_address(node, digit) >> 6) == set) begin
@@ -2222,12 +2312,76 @@ module ptw_tb;
       held_line.delete(cold_line);
       wait_idle(0);
     end
+
+    // Fill two lines into the full set in consecutive cycles while six walks of three trees step
+    // through it in turn. The first fill finds one way that no step holds, and the second finds
+    // the three others held and the first fill installing in the fourth.
+    for (int offset = 0; offset < 8; offset++) begin
+      longint unsigned busy_root [3];
+      longint unsigned busy_index [3];
+      longint unsigned quiet_root;
+      longint unsigned quiet_index;
+      longint unsigned cold_root [2];
+      longint unsigned cold_index [2];
+      longint unsigned cold_line [2];
+      longint unsigned first;
+      longint start;
+      int id;
+      int waited;
+      for (int t = 0; t < 3; t++) begin
+        busy_root[t] = turn_tree(SET, busy_index[t]);
+        add_walk(busy_root[t], busy_index[t], 2, tombstone_for(sequence_next, t));
+      end
+      quiet_root = empty_leaf_tree(0, SET, quiet_index);
+      add_walk(quiet_root, quiet_index, 1, tombstone_for(sequence_next, 3));
+      for (int c = 0; c < 2; c++) begin
+        cold_root[c] = empty_leaf_tree(0, SET, cold_index[c]);
+        cold_line[c] = slot_address(cold_root[c], cold_index[c]) >> 6;
+      end
+      run_batch(4, 1);
+      wait_idle(0);
+      $display("cycle %0d: two more lines of set %0d released %0d cycles after six walks through 3 trees", now, SET,
+               offset);
+      start = longint'(now);
+      for (int c = 0; c < 2; c++) begin
+        held_line[cold_line[c]] = 1;
+        add_walk(cold_root[c], cold_index[c], 1, tombstone_for(sequence_next, c));
+      end
+      run_batch(2, 0);
+      wait_read(cold_line[0], start, 2000);
+      wait_read(cold_line[1], start, 2000);
+
+      // Let the argument lines in one a cycle, so that the walks take the three trees in turn
+      first = argument_next >> 6;
+      for (int line = 0; line < 3; line++) begin
+        held_line[first + line] = 1;
+      end
+      for (int i = 0; i < 6; i++) begin
+        add_walk(busy_root[i % 3], busy_index[i % 3], 2, tombstone_for(sequence_next, i));
+      end
+      issue_batch(6, 0, 0, id);
+      waited = 0;
+      while (batch_fetched[id] != 16'h0007 && waited < 2000) begin
+        @(posedge clk);
+        waited++;
+      end
+      repeat (30) @(posedge clk);
+      for (int line = 0; line < 3; line++) begin
+        held_line.delete(first + line);
+        @(posedge clk);
+      end
+      repeat (offset) @(posedge clk);
+      held_line.delete(cold_line[0]);
+      held_line.delete(cold_line[1]);
+      wait_idle(0);
+    end
   endtask
 
   // Test: limits of the window, the batch slots, the tracker, the bank scheduler and the predictor
   task automatic test_limits();
     window_ends();
     eight_batches();
+    tracker_holes();
     scheduler_candidates();
     prediction_aliases();
   endtask
@@ -2336,6 +2490,154 @@ module ptw_tb;
     completion_stall_percent = 0;
     wait_idle(1);
   endtask
+
+  // Count the back-invalidates answered so far
+  function automatic int answered_invalidates();
+    int count = 0;
+    foreach (invalidate_log[i]) begin
+      count += invalidate_log[i].answered >= 0;
+    end
+    return count;
+  endfunction
+
+  // Test part: tracker entries freed out of order and used again. With 24 responses held, the
+  // ninth to twelfth tags and the highest are answered, five more writes take entries that wait
+  // together on bi_req_*, and then records wait on cpl_* for entries on both sides of held ones.
+  task automatic tracker_holes();
+    longint unsigned roots [29];
+    longint unsigned indexes [29];
+    int first_tags [$];
+    int second_tags [$];
+    int records_before;
+    int writes_before;
+    int target;
+    int waited;
+    configure(KERNEL_BASE, 64'd1 << 30, 40, 0);
+    invalidate_cycles = 30;
+    invalidate_jitter = 5;
+    for (int walk = 0; walk < 29; walk++) begin
+      roots[walk] = new_root(walk % 8);
+      indexes[walk] = add_page(roots[walk], 1);
+    end
+
+    // Write 24 lines with every response held
+    held_invalidate = '{default: 1};
+    for (int walk = 0; walk < 24; walk++) begin
+      add_walk(roots[walk], indexes[walk], 1, tombstone_for(sequence_next, walk));
+    end
+    run_batch(24, 0);
+    waited = 0;
+    while (invalidate_log.size() < 24 && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    foreach (invalidate_log[i]) begin
+      first_tags.push_back(int'(invalidate_log[i].tag));
+    end
+    first_tags.sort();
+    if (first_tags.size() != 24) begin
+      fail($sformatf("tracker case not reached: %0d back-invalidates for 24 writes", first_tags.size()));
+      held_invalidate = '{default: 0};
+      wait_idle(1);
+      return;
+    end
+
+    // Answer five tags, whose records then leave
+    records_before = records_seen;
+    for (int i = 8; i < 12; i++) begin
+      held_invalidate[first_tags[i]] = 0;
+    end
+    held_invalidate[first_tags[23]] = 0;
+    $display("cycle %0d: tags %0d to %0d and %0d answered, the other 19 held", now, first_tags[8], first_tags[11],
+             first_tags[23]);
+    waited = 0;
+    while (records_seen - records_before < 5 && waited < 1000) begin
+      @(posedge clk);
+      waited++;
+    end
+
+    // Hold bi_req_ready low while five more walks write, then let their back-invalidates go
+    invalidate_stall_percent = 100;
+    held_invalidate = '{default: 1};
+    writes_before = writes_seen;
+    for (int walk = 24; walk < 29; walk++) begin
+      add_walk(roots[walk], indexes[walk], 1, tombstone_for(sequence_next, walk - 24));
+    end
+    run_batch(5, 0);
+    waited = 0;
+    while (writes_seen - writes_before < 5 && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    repeat (10) @(posedge clk);
+    invalidate_stall_percent = 0;
+    waited = 0;
+    while (invalidate_log.size() < 29 && waited < 200) begin
+      @(posedge clk);
+      waited++;
+    end
+    repeat (5) @(posedge clk);
+    for (int i = 24; i < invalidate_log.size(); i++) begin
+      second_tags.push_back(int'(invalidate_log[i].tag));
+    end
+    $display("cycle %0d: tags of the five writes that waited together:%s", now, tag_list(second_tags));
+    if (second_tags.size() != 5) begin
+      fail($sformatf("%0d back-invalidates sent for 5 writes", second_tags.size()));
+    end
+    for (int i = 3; i < second_tags.size(); i++) begin
+      if (second_tags[i] <= second_tags[i - 1]) begin
+        fail($sformatf("invalidate tag %0d sent after tag %0d while both entries waited", second_tags[i],
+                       second_tags[i - 1]));
+      end
+    end
+
+    // Hold cpl_ready low and answer the tags above the twelfth, so that their records fill the way out
+    completion_stall_percent = 100;
+    target = answered_invalidates();
+    for (int i = 13; i < 23; i++) begin
+      held_invalidate[first_tags[i]] = 0;
+      target++;
+    end
+    foreach (second_tags[i]) begin
+      if (second_tags[i] > first_tags[12]) begin
+        held_invalidate[second_tags[i]] = 0;
+        target++;
+      end
+    end
+    waited = 0;
+    while (answered_invalidates() < target && waited < 1000) begin
+      @(posedge clk);
+      waited++;
+    end
+    repeat (10) @(posedge clk);
+
+    // Answer the lowest eight tags and the twelfth while the reused tags below it stay held
+    for (int i = 0; i < 8; i++) begin
+      held_invalidate[first_tags[i]] = 0;
+      target++;
+    end
+    held_invalidate[first_tags[12]] = 0;
+    target++;
+    waited = 0;
+    while (answered_invalidates() < target && waited < 1000) begin
+      @(posedge clk);
+      waited++;
+    end
+    repeat (10) @(posedge clk);
+    $display("cycle %0d: release cpl_ready with %0d responses in and the reused low tags held", now, target);
+    completion_stall_percent = 0;
+    repeat (60) @(posedge clk);
+    held_invalidate = '{default: 0};
+    wait_idle(1);
+  endtask
+
+  function automatic string tag_list(int tags [$]);
+    string text = "";
+    foreach (tags[i]) begin
+      text = {text, $sformatf(" %0d", tags[i])};
+    end
+    return tags.size() == 0 ? " none" : text;
+  endfunction
 
   // Test part: with rdreq_ready low, eight reads wait in the scheduler behind the presented one,
   // and the last to arrive is made the only open-row hit

@@ -42,7 +42,7 @@ module ptw_tb_host (
 
     // Answer one due invalidate
     for (int tag = 0; tag < 32; tag++) begin
-      if (busy[tag] && due[tag] <= cycle) begin
+      if (busy[tag] && due[tag] <= cycle && !held_invalidate[tag]) begin
         due_list.push_back(tag);
       end
     end

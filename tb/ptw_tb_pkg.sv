@@ -97,6 +97,9 @@ package ptw_tb_pkg;
   // Lines whose read responses are held until released
   bit held_line [longint unsigned];
 
+  // Invalidate tags whose responses are held until released
+  bit held_invalidate [32] = '{default: 0};
+
   // Device memory seen by the channel, and the reference image
   longint unsigned dram [longint unsigned];
   longint unsigned golden [longint unsigned];
