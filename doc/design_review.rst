@@ -170,8 +170,11 @@ in Verilator through sign-off and in the four-state simulator.
      - Both resets are synchronized on assertion and release, and all logic
        resets synchronously. The scoreboards keep running through ``rst_n`` and
        set a bit only in the cycle in which the request is accepted.
-     - ``reset_clk``, ``reset_reg`` and the four-state reset check pass. The
-       resets are applied at fixed phases, not random ones
+     - ``reset_clk``, ``reset_reg`` and the four-state reset check pass.
+       ``reset_clk`` asserts ``rst_n`` at random points of the cycle, and
+       also holds a command through six short resets that fall and rise at
+       random phases, and ``reset_reg`` asserts ``reg_rst_n`` at a random
+       point of the ``reg_clk`` cycle
    * - DR-13
      - high
      - With registers on both sides of the slice boundary, the sender sees

@@ -173,6 +173,24 @@ standard-cell area of the level's own logic.
      - 
      - not run
      - 
+   * - `whole-runs-569cd92`_ (569cd92)
+     - ptw_slice
+     - GDS, whole sign-off run: SIGNOFF PASS
+     - +95.9
+     - 0
+     - +9.6 (FF)
+     - 
+     - 0 (sign-off DRC)
+     - 5,375
+   * - `whole-runs-569cd92`_ (569cd92)
+     - ptw
+     - GDS, whole sign-off run: 28 checks pass, gatesim fails (assertion arming, fixed in d69d25b and 53c3966)
+     - +58.4
+     - 0
+     - +10.1 (FF)
+     - 
+     - 0 (sign-off DRC)
+     - 16,582
 
 .. _synthesis-walkers: synthesis-walkers.rst
 .. _first-placement: first-placement.rst
@@ -185,3 +203,4 @@ standard-cell area of the level's own logic.
 .. _first-full-pass: first-full-pass.rst
 .. _top-drc-predictor: top-drc-predictor.rst
 .. _top-clock-balance: top-clock-balance.rst
+.. _whole-runs-569cd92: whole-runs-569cd92.rst

@@ -1,4 +1,18 @@
 name,figure,value
+ptw,bench_warm_batch_cycles,38
+ptw,cell_area_um2,16582.3
+ptw,core_area_um2,65828.6
+ptw,die_area_um2,212262
+ptw,excepted_endpoints,772
+ptw,exceptions,16
+ptw,hold_slack_ns,0.010124
+ptw,max_delays_ns,1.25
+ptw,period_ns,1.25
+ptw,power_mw,263.283
+ptw,setup_slack_ns,0.058378
+ptw,synth_cells,46126
+ptw,timed_endpoints,90418
+ptw,wire_length_um,2.04059e+06
 ptw_slice,bench_warm_batch_cycles,38
 ptw_slice,cell_area_um2,5374.67
 ptw_slice,core_area_um2,16801.4
@@ -7,7 +21,7 @@ ptw_slice,excepted_endpoints,0
 ptw_slice,exceptions,4
 ptw_slice,hold_slack_ns,0.009555
 ptw_slice,period_ns,1.25
-ptw_slice,power_mw,31.3618
+ptw_slice,power_mw,31.4348
 ptw_slice,setup_slack_ns,0.095932
 ptw_slice,synth_cells,23004
 ptw_slice,timed_endpoints,33028

@@ -19,69 +19,83 @@ keeps the review findings and what covers each, and
 
 ## Status
 
-The design is **not signed off**. Both levels are routed to GDS and have had
-whole sign-off runs. The RTL is frozen at commit dc141c5: after it, an RTL
-change needs a reason from a report, a review or a failing test, named in its
-commit message.
+The design is **not signed off**. Both levels are routed to GDS and had
+whole sign-off runs on a clean clone at commit 569cd92. The slice's gave
+SIGNOFF PASS. The top's passed 28 checks and failed the gate-level simulation
+of its final netlist, where the slices' assertions were armed by a reset
+pulse from the reset flops' random starting state before the pin's reset had
+reached the top's logic. Commits d69d25b and 53c3966 arm them after four
+known cycles of reset, and the top's gate-level simulation passes in partial
+runs since. The RTL is frozen at commit dc141c5: after it, an RTL change needs
+a reason from a report, a review or a failing test, named in its commit
+message. Those two commits are the only RTL changes since, and they touch only
+assertions, which lie outside synthesis.
 
 | item | state |
 |---|---|
 | specification, review table, protocol models | written; both models pass (`make model`) |
-| RTL of both levels | complete and frozen at dc141c5; 23,004 slice cells and 46,072 top cells after synthesis |
-| testbench | eleven runs, 27 s together in Verilator; all pass there and in the four-state simulator |
+| RTL of both levels | complete and frozen at dc141c5; 23,004 slice cells and 46,091 top cells in sign-off's count |
+| testbench | twelve runs; sign-off's RTL simulation of them takes 16.6 s at the slice and 19.4 s at the top (partial runs at 29a5e70), and all pass |
 | layout of both levels | routed, filled, GDS; slice views for the top; an ECO stage on the routed layout that checks the top's clock balance against the slices and repairs transitions, loads and timing |
-| sign-off, slice | whole run at de4034a, whose slice layout, Liberty and LEF are unchanged since: 26 checks pass; record failed only on the figures of the resized slice, since recorded |
-| sign-off, top | whole run at 876692a: size, structure, design, rtl, equiv, bench, coverage, gatesim, placement, lvs, mutants, crossings, grid, drc, power, parasitics, slack, corners, macros and ir pass; electrical failed on one output port's transition (164.2 ps against 160), which the ECO stage repairs since commit 41acd70 (electrical and slack pass there in a partial run); routing, clocks, sdc, constrained, exceptions and record had not finished when this landed, after more than 4 hours |
-| project checks | scan shift, reset unknowns, flat timing, skew and limits pass (commit 646e452 on the layout of 876692a, before the transition repair) |
+| sign-off, slice | whole run at 569cd92 (the layout, Liberty and LEF of de4034a): SIGNOFF PASS, 27 checks |
+| sign-off, top | whole run at 569cd92: 28 checks pass, levels and goals among them; gatesim failed on the final netlist from two of its random starting states (assertion arming); after the fix, partial runs of gatesim pass 24 of 24 on the same layout (53c3966's RTL, and at 29a5e70 with the present testbench) |
+| project checks | scan shift, reset unknowns, flat timing, skew and limits pass (569cd92, on that run's netlists and extraction) |
 
 Open (the first two stand with their figures and reasons in `signoff/pending`):
 
 - a resident level step takes 5 cycles against the requirement's 4 (the warm
   batch still takes 38 cycles against 48);
-- the top's own logic is 46,072 cells against the plan's 17,000;
-- the top's whole run had not finished its routing, clock, constraint and
-  record checks when this landed, and has not been repeated on the repaired
-  layout of commit 41acd70;
+- the top's own logic is 46,091 cells against the plan's 17,000;
+- no whole run of the top has followed the assertion fix, so its SIGNOFF
+  verdict is still FAIL on gatesim;
 - no run has yet applied the release bars.
 
 The weaknesses that a test does not yet reach are listed in
-[doc/design_review.rst](doc/design_review.rst) and `runs/first-full-pass.rst`:
-three slice and four top mutants of the main draws survive (four and five of
-the control draws), resets are applied at fixed phases only, and two slice
-coverage points are unreached. The shift-mode flat timing of records before
-`runs/top-clock-balance.rst` covers only the registers outside the clock
-gates, since the timer used then gave the others no clock.
+[doc/design_review.rst](doc/design_review.rst) and
+`runs/whole-runs-569cd92.rst`. Every top mutant of both draws is caught. In
+the slice, three mutants of the main draw and four of the control draw
+survive, and by reasoning on the RTL none of them shows at the ports. The predictor's hash bit
+relabels its entries consistently, the issue arbiter's reset value and its
+pointer on idle cycles change only an issue order that the interface leaves
+free, an install forced on for an entry allocated in the flush cycle is a case
+that the interface leaves free, and a context's clock gate, the merge gate and
+bank 0's read enable held on only spend power. One slice branch (the last
+`else` of the bank's buffer entry, whose clock gate opens exactly on the
+branches above it) and two case defaults of the top are not reached, and no
+exclusion is written for them. The limits run reaches the invalidate
+tracker's holes only because the design takes the lowest free entry, which the
+interface does not state, and the victims run reaches the third victim rule at
+only some offsets, so a change of pipeline timing could lose it without a
+failure.
 
 ## Targets and results
 
-The slice's figures come from its whole sign-off run at commit de4034a
-(`runs/first-full-pass.rst`); its layout has not changed since. The top's come
-from its whole sign-off run on a clean clone at commit 876692a, and the
-project's own checks at commit 646e452 on sign-off's netlists and extraction of
-that layout (`runs/top-clock-balance.rst`). The top's data transition is the
-figure after the transition repair of commit 41acd70, from a partial sign-off
-run. The warm-batch figure is the testbench's, through sign-off.
+The figures come from the whole sign-off runs at commit 569cd92 and the
+project's checks in the same clone (`runs/whole-runs-569cd92.rst`), except
+the mutant and coverage figures, which come from partial sign-off runs at
+commit 29a5e70 with the present testbench (the whole run's are in brackets).
+The warm-batch figure is the testbench's, through sign-off.
 
 | target | limit | ptw_slice | ptw |
 |---|---|---|---|
-| setup, func, SS, 35 ps uncertainty, 5% OCV | >= 0 | +95.9 ps | +59.8 ps (+58.4 ps after the transition repair) |
+| setup, func, SS, 35 ps uncertainty, 5% OCV | >= 0 | +95.9 ps | +58.4 ps |
 | hold at SS, TT and FF, 5 ps uncertainty | >= 0 | +9.6 ps (FF) | +10.1 ps (FF) |
-| setup in shift | >= 0 | +5.64 ns | +339.8 ps (the reset synchronizers' 1.25 ns bound) |
-| flat timing across the hierarchy, setup / hold | >= 0 | | +52.5 ps (func SS) / +9.6 ps (FF), every register clocked |
-| data transition | 160 ps | 144.1 ps | 164.2 ps at 876692a (one output port); 127.6 ps after the repair |
-| clock slew at registers (typical) | 60 ps | 29.2 ps | not finished |
+| setup in shift | >= 0 | +5.64 ns | +338.3 ps (the reset synchronizers' 1.25 ns bound) |
+| flat timing across the hierarchy, setup / hold | >= 0 | | +56.1 ps (func SS) / +9.6 ps (FF), every register clocked |
+| data transition | 160 ps | 144.1 ps | 127.6 ps |
+| clock slew at registers (typical) | 60 ps | 29.2 ps | 30.4 ps |
 | skew across the hierarchy | 100 ps | 23.6 ps inside a slice (40) | 49.7 ps (SS); 23.9 ps top to slice (30); 5.3 ps between slice clock pins (30) |
 | slice utilization, routed | 53% | 52.9% | |
 | SLVT share of cells | 25% | 1.6% | 19.6% |
 | hold buffers, share of cell area | 10% | 5.2% | 3.6% |
 | scan chain length | 600 flops | 522 | 565 |
-| static IR drop | 0.6% slice, 2.4% top | 0.42% (estimate: typical-only SRAM views) | 0.29% VDD, 0.26% VSS (the top's own drop, at TT) |
-| power at TT on the workload | | 31.4 mW | pass (4 of 4) |
+| static IR drop | 0.6% slice, 2.4% top | 0.42% (estimate: typical-only SRAM views) | 0.72% VDD, 0.55% VSS (estimate, as for the slice) |
+| power at TT on the workload | | 31.4 mW | 263.3 mW (estimate: the SRAMs' power is only what their views state) |
 | DRC and LVS | clean | pass | pass |
-| warm batch of 32 four-level walks | 48 cycles | 38 | |
-| cells after synthesis | 1.5 x 44,000 slice, 1.5 x 34,000 top | 23,004 | 46,072 own (size passes) |
-| mutants caught, all / control | 85% / 70% | 90% / 80% | 86.7% / 75% |
-| line and branch coverage | 90% | 99.6% / 99.0% | pass |
+| warm batch of 32 four-level walks | 48 cycles | 38 | 38 |
+| cells after synthesis | 1.5 x 44,000 slice, 1.5 x 34,000 top | 23,004 | 46,091 own (size passes) |
+| mutants caught, all / control | 85% / 70% | 90% / 80% | 100% / 100% (86.7% / 75%) |
+| line and branch coverage | 90% | 100% / 99.5% (99.6% / 99.0%) | 99.7% / 99.4% (99.5% / 99.2%) |
 
 The outlines are 160.38 x 104.76 um for the slice and 675.97 x 314.01 um for
 the top. The top's own figures for hold, flat timing and skew include the
@@ -99,8 +113,9 @@ checks at both levels, synthesizes, floorplans and places the slice afresh
 macro or an open supply), proves that placed netlist equal to the slice's RTL,
 holds it to the floorplan and scan targets, runs the early sign-off of both
 levels, and runs the project's own checks that need no layout, each beside its
-bad input. On a clean clone with an empty HOME it passed at commits 3b985e3
-(29 minutes) and c27be05 (25 minutes), beside a whole sign-off run of the top.
+bad input. On a clean clone with an empty HOME it passed at commits c27be05
+(25 minutes, beside a whole sign-off run of the top) and 29a5e70 (15 minutes,
+beside partial runs).
 
 | target | what it does |
 |---|---|
@@ -109,12 +124,11 @@ bad input. On a clean clone with an empty HOME it passed at commits 3b985e3
 | `make final-slice views-slice`, `make final-top` | a level to GDS |
 | `make own-checks` | scan shift, reset unknowns, flat timing, skew and limits on the final layouts and sign-off's extraction (5 minutes) |
 
-`make signoff` run times, on clean clones and beside other runs on the
-machine: both levels from RTL to GDS take about 10 minutes at six threads
-(9 min 45 s at commit 876692a), the slice's whole sign-off run 37 minutes (at
-de4034a), the top's more than 4 hours (at 876692a, with eight cores; not finished: each
-of its constraint audits runs over an hour on one core), and the project's own
-checks 5 minutes. The whole target therefore takes more than 5 hours.
+`make signoff` run times, on a clean clone at commit 569cd92 beside partial
+runs: both levels from RTL to GDS 4 minutes (1 min 6 s and 2 min 52 s), the
+slice's whole sign-off run 14 min 43 s, the top's 2 h 29 min (its constraint
+and clock audits run over an hour on one core), and the project's own checks
+1 min 34 s. The whole target therefore takes about 2 h 50 min.
 
 `build/` holds every result and is never committed. Make it a link to a folder
 with room; the top's runs need several GB. Layout results repeat exactly at
