@@ -191,6 +191,24 @@ standard-cell area of the level's own logic.
      - 
      - 0 (sign-off DRC)
      - 16,582
+   * - `whole-runs-569cd92`_ (29a5e70)
+     - ptw_slice
+     - GDS, whole sign-off run: SIGNOFF PASS
+     - +95.9
+     - 0
+     - +9.6 (FF)
+     - 
+     - 0 (sign-off DRC)
+     - 5,375
+   * - `whole-runs-569cd92`_ (29a5e70)
+     - ptw
+     - GDS, whole sign-off run: SIGNOFF PASS
+     - +58.4
+     - 0
+     - +10.1 (FF)
+     - 
+     - 0 (sign-off DRC)
+     - 16,582
 
 .. _synthesis-walkers: synthesis-walkers.rst
 .. _first-placement: first-placement.rst

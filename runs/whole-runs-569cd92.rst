@@ -128,7 +128,26 @@ Against the previous whole run
      - 22 of 22
      - 11 of 22
 
-Not run here: the release bars, and a whole run of either level after the
-bench and assertion changes of commits d69d25b to 29a5e70. Those changes
-touch no synthesized logic, and CI runs the bench, coverage and mutants at
-both levels on them.
+Not run here: the release bars.
+
+Whole runs again at commit 29a5e70
+----------------------------------
+
+The same clone was brought to commit 29a5e70, with the assertion fix and the
+present testbench, and both levels were built again: the slice's and the
+top's DEFs and the slice's Liberty and LEF came out the same to the byte.
+The slice's whole run and then the top's followed, both with ``-j 8
+--record``.
+
+.. code-block:: text
+
+   SIGNOFF PASS ptw_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   SIGNOFF PASS ptw: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   PASS  gatesim      24 of 24 at each level
+   PASS  mutants      slice 90% / 80%, top 100% / 100% (all / control)
+   PASS  coverage     slice 100% / 99.5%, top 99.7% / 99.4% (lines / branches)
+
+The slice's run took 19 min 20 s and the top's 2 h 24 min. Slack, electrical,
+clocks, drc, lvs, routing, ir and power gave the figures of the 569cd92 runs
+above. ``make own-checks`` in the same clone, on these runs' netlists and
+extraction, passed with the same figures as at 569cd92.

@@ -19,35 +19,32 @@ keeps the review findings and what covers each, and
 
 ## Status
 
-The design is **not signed off**. Both levels are routed to GDS and had
-whole sign-off runs on a clean clone at commit 569cd92. The slice's gave
-SIGNOFF PASS. The top's passed 28 checks and failed the gate-level simulation
-of its final netlist, where the slices' assertions were armed by a reset
-pulse from the reset flops' random starting state before the pin's reset had
-reached the top's logic. Commits d69d25b and 53c3966 arm them after four
-known cycles of reset, and the top's gate-level simulation passes in partial
-runs since. The RTL is frozen at commit dc141c5: after it, an RTL change needs
-a reason from a report, a review or a failing test, named in its commit
-message. Those two commits are the only RTL changes since, and they touch only
-assertions, which lie outside synthesis.
+Both levels pass sign-off: whole runs on a clean clone at commit 29a5e70 gave
+SIGNOFF PASS for `ptw_slice` and for `ptw`, and the project's own checks pass
+on that layout. The design still misses two requirements that sign-off does
+not judge (below and in `signoff/pending`), and no run has applied the release
+bars, so it is not released. The RTL is frozen at commit dc141c5: after it, an
+RTL change needs a reason from a report, a review or a failing test, named in
+its commit message. The only RTL changes since are d69d25b and 53c3966, which
+arm the assertions after four known cycles of reset, for the top's gate-level
+runs that failed at commit 569cd92 (`runs/whole-runs-569cd92.rst`). They touch
+no synthesized logic, and the layout is the same to the byte.
 
 | item | state |
 |---|---|
 | specification, review table, protocol models | written; both models pass (`make model`) |
 | RTL of both levels | complete and frozen at dc141c5; 23,004 slice cells and 46,091 top cells in sign-off's count |
-| testbench | twelve runs; sign-off's RTL simulation of them takes 16.6 s at the slice and 19.4 s at the top (partial runs at 29a5e70), and all pass |
+| testbench | twelve runs; sign-off's RTL simulation of them takes 17.8 s at the slice and 17.1 s at the top (whole runs at 29a5e70), and all pass |
 | layout of both levels | routed, filled, GDS; slice views for the top; an ECO stage on the routed layout that checks the top's clock balance against the slices and repairs transitions, loads and timing |
-| sign-off, slice | whole run at 569cd92 (the layout, Liberty and LEF of de4034a): SIGNOFF PASS, 27 checks |
-| sign-off, top | whole run at 569cd92: 28 checks pass, levels and goals among them; gatesim failed on the final netlist from two of its random starting states (assertion arming); after the fix, partial runs of gatesim pass 24 of 24 on the same layout (53c3966's RTL, and at 29a5e70 with the present testbench) |
-| project checks | scan shift, reset unknowns, flat timing, skew and limits pass (569cd92, on that run's netlists and extraction) |
+| sign-off, slice | whole run at 29a5e70 (the layout, Liberty and LEF of de4034a): SIGNOFF PASS, 27 checks; also at 569cd92 |
+| sign-off, top | whole run at 29a5e70: SIGNOFF PASS, 29 checks, levels and goals among them, in 2 h 24 min; at 569cd92 gatesim had failed on assertion arming |
+| project checks | scan shift, reset unknowns, flat timing, skew and limits pass (29a5e70, on that run's netlists and extraction) |
 
 Open (the first two stand with their figures and reasons in `signoff/pending`):
 
 - a resident level step takes 5 cycles against the requirement's 4 (the warm
   batch still takes 38 cycles against 48);
 - the top's own logic is 46,091 cells against the plan's 17,000;
-- no whole run of the top has followed the assertion fix, so its SIGNOFF
-  verdict is still FAIL on gatesim;
 - no run has yet applied the release bars.
 
 The weaknesses that a test does not yet reach are listed in
@@ -70,11 +67,11 @@ failure.
 
 ## Targets and results
 
-The figures come from the whole sign-off runs at commit 569cd92 and the
-project's checks in the same clone (`runs/whole-runs-569cd92.rst`), except
-the mutant and coverage figures, which come from partial sign-off runs at
-commit 29a5e70 with the present testbench (the whole run's are in brackets).
-The warm-batch figure is the testbench's, through sign-off.
+The figures come from the whole sign-off runs at commit 29a5e70 and the
+project's checks in the same clone (`runs/whole-runs-569cd92.rst`). The
+layout is that of commit 569cd92, whose runs gave the same timing, electrical
+and layout figures. The warm-batch figure is the testbench's, through
+sign-off.
 
 | target | limit | ptw_slice | ptw |
 |---|---|---|---|
@@ -94,8 +91,8 @@ The warm-batch figure is the testbench's, through sign-off.
 | DRC and LVS | clean | pass | pass |
 | warm batch of 32 four-level walks | 48 cycles | 38 | 38 |
 | cells after synthesis | 1.5 x 44,000 slice, 1.5 x 34,000 top | 23,004 | 46,091 own (size passes) |
-| mutants caught, all / control | 85% / 70% | 90% / 80% | 100% / 100% (86.7% / 75%) |
-| line and branch coverage | 90% | 100% / 99.5% (99.6% / 99.0%) | 99.7% / 99.4% (99.5% / 99.2%) |
+| mutants caught, all / control | 85% / 70% | 90% / 80% | 100% / 100% |
+| line and branch coverage | 90% | 100% / 99.5% | 99.7% / 99.4% |
 
 The outlines are 160.38 x 104.76 um for the slice and 675.97 x 314.01 um for
 the top. The top's own figures for hold, flat timing and skew include the
@@ -124,11 +121,12 @@ beside partial runs).
 | `make final-slice views-slice`, `make final-top` | a level to GDS |
 | `make own-checks` | scan shift, reset unknowns, flat timing, skew and limits on the final layouts and sign-off's extraction (5 minutes) |
 
-`make signoff` run times, on a clean clone at commit 569cd92 beside partial
-runs: both levels from RTL to GDS 4 minutes (1 min 6 s and 2 min 52 s), the
-slice's whole sign-off run 14 min 43 s, the top's 2 h 29 min (its constraint
-and clock audits run over an hour on one core), and the project's own checks
-1 min 34 s. The whole target therefore takes about 2 h 50 min.
+`make signoff` run times, on a clean clone beside partial runs: both levels
+from RTL to GDS 4 minutes (1 min 6 s and 2 min 52 s at 569cd92), the slice's
+whole sign-off run 15 to 20 minutes, the top's about 2 h 30 min (2 h 24 min at
+29a5e70; its constraint and clock audit runs over an hour on one core), and
+the project's own checks 1 min 30 s. The whole target therefore takes about
+2 h 55 min.
 
 `build/` holds every result and is never committed. Make it a link to a folder
 with room; the top's runs need several GB. Layout results repeat exactly at
