@@ -1,8 +1,9 @@
 # Page-table walk accelerator top (ptw), with eight ptw_slice partitions.
-# The outline goal joins at RTL freeze. The production ECO's targets are not part of this file.
+# The production ECO's targets are not part of this file.
+# cells: twice the top's own count at its first synthesis (46,000), which replaced the first estimate of 17,000.
 kind = "block"
 kit = "asap7"
-cells = 34000
+cells = 92000
 
 [limits]
 ir_drop_pct = 2.4
@@ -93,3 +94,22 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_warm_batch_cycles"
 max = 48
+
+# A resident level step returns its next address within 4 cycles, subtract included.
+# The bench prints FIGURE level_step_cycles N: the latency of one warm five-level walk alone
+# less that of one warm four-level walk alone, both timed at the ports.
+[[goal]]
+figure = "bench_level_step_cycles"
+max = 4
+
+# The outline: eight slices at 53% utilization, channels of at most 12 um, and the spine,
+# in a rectangle of about 2.5:1 with the long edge north.
+[[goal]]
+figure = "die_area_um2"
+max = 222000
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 2.4
+max = 2.6

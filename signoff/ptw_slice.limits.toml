@@ -1,5 +1,5 @@
 # Walk slice (ptw_slice), a hardened partition placed eight times in ptw.
-# Port budgets, the outline and the production ECO's targets are not part of this file.
+# Port budgets and the production ECO's targets are not part of this file.
 kind = "block"
 kit = "asap7"
 cells = 44000
@@ -30,3 +30,8 @@ top_supply_layer = "M6"
 [power]
 macro_mw.fakeram7_64x256 = 9.0
 macro_mw.fakeram7_256x32 = 4.0
+
+# The outline at 53% utilization on M1 to M6: cells and the three SRAMs over the die.
+[[goal]]
+figure = "die_area_um2"
+max = 17200
