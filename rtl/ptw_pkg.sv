@@ -41,4 +41,9 @@ package ptw_pkg;
   localparam logic [31:0] CONTROL_RESET = 32'h0000_4001;
   localparam logic [31:0] SLOT_OFFSET_RESET = 32'd40;
 
+  // Predictor index of a node line and its level
+  function automatic logic [7:0] predictor_index(logic [LINE_W-1:0] line, logic [2:0] level);
+    return line[7:0] ^ line[15:8] ^ line[23:16] ^ line[31:24] ^ {line[33:32], 6'd0} ^ {level, 5'd0};
+  endfunction
+
 endpackage

@@ -124,24 +124,17 @@ module ptw_slice
     .head_take(head_take)
   );
 
-  // Contexts and issue
+  // Contexts and issue, which is stage 1
   logic issue_hold;
   logic leaf_allowed;
   logic issue_valid;
   logic [CONTEXT_W-1:0] issue_context;
-  logic [39:3] issue_node;
-  logic [5:0] issue_digit;
-  logic [2:0] issue_level;
-  logic issue_leaf;
+  logic [39:3] issue_slot;
+  logic [15:0] issue_set_mask;
   logic [7:0] issue_hash;
-  logic issue_predicted;
+  logic [1:0] issue_parent_high;
+  logic issue_leaf;
 
-  logic step_valid;
-  logic [CONTEXT_W-1:0] step_context;
-  logic step_leaf;
-  logic [1:0] step_parent_high;
-  logic [7:0] step_hash;
-  logic step_predicted;
   logic step_replay;
   logic step_wait;
   logic [ENTRY_W-1:0] wait_entry;
@@ -169,6 +162,7 @@ module ptw_slice
 
   logic step_next;
   logic [39:0] next_node;
+  logic [39:3] next_slot;
   logic step_end;
   logic [2:0] end_status;
   logic [36:0] end_address;
@@ -191,6 +185,7 @@ module ptw_slice
     .clk(clk),
     .rst_n(reset_n),
     .scan_en(scan_en),
+    .slot_offset(slot_offset),
     .head_valid(head_valid),
     .head_id(head_id),
     .head_status(head_status),
@@ -203,12 +198,11 @@ module ptw_slice
     .leaf_allowed(leaf_allowed),
     .issue_valid(issue_valid),
     .issue_context(issue_context),
-    .issue_node(issue_node),
-    .issue_digit(issue_digit),
-    .issue_level(issue_level),
+    .issue_slot(issue_slot),
+    .issue_set_mask(issue_set_mask),
+    .issue_hash(issue_hash),
+    .issue_parent_high(issue_parent_high),
     .issue_leaf(issue_leaf),
-    .lookup_valid(step_valid),
-    .lookup_context(step_context),
     .lookup_replay(step_replay),
     .lookup_wait(step_wait),
     .lookup_entry(wait_entry),
@@ -221,6 +215,7 @@ module ptw_slice
     .decode_context(decode_context),
     .decode_next(step_next),
     .decode_node(next_node),
+    .decode_next_slot(next_slot),
     .decode_end(step_end),
     .decode_status(end_status),
     .decode_address(end_address),
@@ -231,6 +226,7 @@ module ptw_slice
     .request_held(send_held),
     .rdreq_valid(rdreq_valid),
     .rdreq_addr(rdreq_addr),
+    .base(base[39:0]),
     .leaf_ready(leaf_ready),
     .leaf_valid(leaf_valid),
     .leaf_id(leaf_id),
@@ -241,7 +237,6 @@ module ptw_slice
   );
 
   // Stage 1
-  logic [3:0] lookup_set;
   logic [29:0] lookup_tag;
   logic [3:0] lookup_hit;
   logic [LINE_W-1:0] lookup_line;
@@ -259,27 +254,11 @@ module ptw_slice
   logic [31:0] prediction;
 
   ptw_slice_lookup #(
-    .CONTEXT_W(CONTEXT_W),
     .ENTRY_W(ENTRY_W)
   ) u_lookup (
-    .clk(clk),
-    .rst_n(reset_n),
-    .scan_en(scan_en),
-    .slot_offset(slot_offset),
     .issue_valid(issue_valid),
-    .issue_context(issue_context),
-    .issue_node(issue_node),
-    .issue_digit(issue_digit),
-    .issue_leaf(issue_leaf),
-    .issue_hash(issue_hash),
-    .issue_predicted(issue_predicted),
-    .step_valid(step_valid),
-    .step_context(step_context),
-    .step_leaf(step_leaf),
-    .step_parent_high(step_parent_high),
-    .step_hash(step_hash),
-    .step_predicted(step_predicted),
-    .lookup_set(lookup_set),
+    .issue_slot(issue_slot),
+    .issue_set_mask(issue_set_mask),
     .lookup_tag(lookup_tag),
     .lookup_hit(lookup_hit),
     .write_valid(write_valid),
@@ -320,7 +299,7 @@ module ptw_slice
     .rst_n(reset_n),
     .scan_en(scan_en),
     .flush(flush),
-    .lookup_set(lookup_set),
+    .lookup_set_mask(issue_set_mask),
     .lookup_tag(lookup_tag),
     .lookup_hit(lookup_hit),
     .fill_valid(fill_valid),
@@ -400,20 +379,18 @@ module ptw_slice
     .scan_en(scan_en),
     .issue_valid(issue_valid),
     .issue_leaf(issue_leaf),
-    .lookup_leaf(step_leaf),
-    .lookup_valid(step_valid),
     .issue_hold(issue_hold),
     .leaf_allowed(leaf_allowed),
     .hit_valid(hit_valid),
-    .hit_context(step_context),
+    .hit_context(issue_context),
     .hit_slot(hit_slot),
     .hit_set(hit_set),
     .hit_way(hit_way),
-    .hit_leaf(step_leaf),
-    .hit_hash(step_hash),
-    .hit_predicted(prediction_valid),
-    .hit_prediction(prediction),
-    .hit_parent_high(step_parent_high),
+    .hit_leaf(issue_leaf),
+    .hit_hash(issue_hash),
+    .hit_parent_high(issue_parent_high),
+    .read_predicted(prediction_valid),
+    .read_prediction(prediction),
     .write_valid(write_valid),
     .write_install(write_install),
     .write_set(write_set),
@@ -489,6 +466,7 @@ module ptw_slice
     .node_limit(node_limit),
     .step_next(step_next),
     .next_node(next_node),
+    .next_slot(next_slot),
     .step_end(step_end),
     .end_status(end_status),
     .end_address(end_address),
@@ -512,15 +490,9 @@ module ptw_slice
     .prefetch_enable(prefetch_enable),
     .window(window),
     .issue_valid(issue_valid),
-    .issue_line(issue_node[39:6]),
-    .issue_level(issue_level),
     .issue_leaf(issue_leaf),
     .issue_hash(issue_hash),
-    .issue_predicted(issue_predicted),
-    .step_valid(step_valid),
-    .step_hash(step_hash),
-    .step_predicted(step_predicted),
-    .step_parent_high(step_parent_high),
+    .issue_parent_high(issue_parent_high),
     .prediction_valid(prediction_valid),
     .prediction(prediction),
     .probe_line(probe_line),

@@ -12,8 +12,6 @@ module ptw_slice_bank
   // Issue control
   input  logic issue_valid,
   input  logic issue_leaf,
-  input  logic lookup_leaf,
-  input  logic lookup_valid,
   output logic issue_hold,
   output logic leaf_allowed,
 
@@ -25,9 +23,11 @@ module ptw_slice_bank
   input  logic [1:0] hit_way,
   input  logic hit_leaf,
   input  logic [7:0] hit_hash,
-  input  logic hit_predicted,
-  input  logic [31:0] hit_prediction,
   input  logic [1:0] hit_parent_high,
+
+  // Prediction read for the step in stage 2
+  input  logic read_predicted,
+  input  logic [31:0] read_prediction,
 
   // Fill in its write cycle
   input  logic write_valid,
@@ -95,13 +95,11 @@ module ptw_slice_bank
   logic [1:0] read_way;
   logic read_leaf;
   logic [7:0] read_hash;
-  logic read_predicted;
-  logic [31:0] read_prediction;
   logic [1:0] read_parent_high;
 
   ptw_icg u_read_gate (
     .clk(clk),
-    .enable(lookup_valid || read_valid || !rst_n),
+    .enable(issue_valid || read_valid || !rst_n),
     .test_enable(scan_en),
     .gated_clk(read_clk)
   );
@@ -121,8 +119,6 @@ module ptw_slice_bank
     read_way <= hit_way;
     read_leaf <= hit_leaf;
     read_hash <= hit_hash;
-    read_predicted <= hit_predicted;
-    read_prediction <= hit_prediction;
     read_parent_high <= hit_parent_high;
   end
 
@@ -239,6 +235,9 @@ module ptw_slice_bank
   end
 
   // Fold the child's slot offset into the base, so that stage 4 finds the child slot with one subtract
+  // The child's slot takes the offset and base here, and the first slot takes them at dispatch, not at
+  // issue. A change while walks are in flight therefore reaches a waiting or replaying step only at its
+  // next level.
   logic [9:0] child_addend;
   logic [39:0] child_base;
 
@@ -370,12 +369,13 @@ module ptw_slice_bank
       .gated_clk(data_clk)
     );
 
+    // Clear on every other edge, because the gate opens only for a push, a replacement or a drain
     always_ff @(posedge buffer_clk) begin
       if (!rst_n) begin
         valid <= 1'b0;
       end else if (push_here) begin
         valid <= 1'b1;
-      end else if (replaced || drain_pick[k]) begin
+      end else begin
         valid <= 1'b0;
       end
     end
@@ -421,6 +421,8 @@ module ptw_slice_bank
   end
 
   // Hold issue two cycles after a leaf step, which keeps its write-back cycle free of reads.
+  // The leaf writes back in stage 4, three cycles after its issue, where a step issued two cycles
+  // after it would read.
   logic leaf_issued_1;
   logic leaf_issued_2;
   logic [2:0] leaf_in_flight;
@@ -437,7 +439,7 @@ module ptw_slice_bank
   end
 
   always_comb begin
-    leaf_in_flight = 3'(lookup_valid && lookup_leaf) + 3'(read_valid && read_leaf) + 3'(merge_valid && merge_leaf) + 3'(decode_valid && decode_leaf);
+    leaf_in_flight = 3'(read_valid && read_leaf) + 3'(merge_valid && merge_leaf) + 3'(decode_valid && decode_leaf);
     buffer_count = '0;
     for (int k = 0; k < BUFFER_DEPTH; k++) begin
       buffer_count = buffer_count + 2'(buffer_valid[k]);

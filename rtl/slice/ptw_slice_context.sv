@@ -13,21 +13,28 @@ module ptw_slice_context
   input  logic load,
   input  logic [WALK_ID_W-1:0] load_id,
   input  logic [2:0] load_status,
-  input  logic [39:0] load_node,
   input  logic [INDEX_W-1:0] load_digits,
   input  logic [2:0] load_levels,
   input  logic [63:0] load_tombstone,
+  input  logic [39:3] load_slot,
+  input  logic [15:0] load_set_mask,
+  input  logic [7:0] load_hash,
+  input  logic [1:0] load_parent_high,
 
-  // Step events
+  // Step events, with the stage 1 outcome in the issue cycle
   input  logic issue,
+  input  logic issue_replay,
+  input  logic issue_wait,
+  input  logic [ENTRY_W-1:0] wait_entry,
   input  logic step_present,
   input  logic step_replay,
-  input  logic step_wait,
-  input  logic [ENTRY_W-1:0] wait_entry,
   input  logic wake_valid,
   input  logic [ENTRY_W-1:0] wake_entry,
   input  logic step_next,
-  input  logic [39:0] next_node,
+  input  logic [39:3] next_slot,
+  input  logic [15:0] next_set_mask,
+  input  logic [7:0] next_line_hash,
+  input  logic [1:0] next_parent_high,
   input  logic step_end,
   input  logic [2:0] end_status,
   input  logic [36:0] end_address,
@@ -40,7 +47,10 @@ module ptw_slice_context
   output logic [WALK_ID_W-1:0] id,
   output logic [2:0] status,
   output logic [2:0] level,
-  output logic [39:0] node,
+  output logic [39:3] slot,
+  output logic [15:0] set_mask,
+  output logic [7:0] hash,
+  output logic [1:0] parent_high,
   output logic [5:0] digit,
   output logic [5:0] next_digit,
   output logic [63:0] tombstone
@@ -95,12 +105,12 @@ module ptw_slice_context
       state <= IDLE;
     end else if (load) begin
       state <= (load_status == STATUS_DONE) ? READY : DONE;
-    end else if (issue) begin
+    end else if (issue && issue_wait) begin
+      state <= WAIT;
+    end else if (issue && !issue_replay) begin
       state <= BUSY;
     end else if (step_replay || woken || step_next) begin
       state <= READY;
-    end else if (step_wait) begin
-      state <= WAIT;
     end else if (step_end) begin
       state <= DONE;
     end else if (retire) begin
@@ -109,24 +119,36 @@ module ptw_slice_context
   end
 
   // Walk progress
+  // The slot address, set and predictor index of the next step are registered here, so that stage 1
+  // starts from flops. The node itself is not kept, and the slot holds the last slot read once the walk ends.
+  logic leaf;
+
   always_ff @(posedge state_clk) begin
     if (load) begin
       status <= load_status;
       level <= 3'd0;
-      node <= (load_status == STATUS_DONE) ? load_node : '0;
+      leaf <= load_levels == 3'd1;
+      slot <= (load_status == STATUS_DONE) ? load_slot : '0;
+      set_mask <= load_set_mask;
+      hash <= load_hash;
+      parent_high <= load_parent_high;
       digits <= load_digits;
     end else if (step_next) begin
       level <= level + 3'd1;
-      node <= next_node;
+      leaf <= (level + 3'd2) == levels;
+      slot <= next_slot;
+      set_mask <= next_set_mask;
+      hash <= next_line_hash ^ {level + 3'd1, 5'd0};
+      parent_high <= next_parent_high;
       digits <= {digits[INDEX_W-7:0], 6'd0};
     end else if (step_end) begin
       status <= end_status;
-      node <= {end_address, 3'd0};
+      slot <= end_address;
     end
   end
 
   always_ff @(posedge state_clk) begin
-    if (state == BUSY) begin
+    if (issue) begin
       entry <= wait_entry;
     end
   end
@@ -134,7 +156,7 @@ module ptw_slice_context
   assign idle = state == IDLE;
   assign ready = state == READY;
   assign done = state == DONE;
-  assign at_leaf = level == (levels - 3'd1);
+  assign at_leaf = leaf;
   assign digit = digits[INDEX_W-1:INDEX_W-6];
   assign next_digit = digits[INDEX_W-7:INDEX_W-12];
 
@@ -162,8 +184,12 @@ module ptw_slice_context
         else $error("context loaded while busy");
       assert (!issue || (state == READY))
         else $error("context issued while not ready");
-      assert (!(step_replay || step_wait || step_next || step_end) || (state == BUSY))
+      assert (!(step_replay || step_next || step_end) || (state == BUSY))
         else $error("step event for a context without a step");
+      assert (!(issue && issue_wait && issue_replay))
+        else $error("step both waits and replays");
+      assert ((state != READY) || (leaf == (level == (levels - 3'd1))))
+        else $error("leaf flag disagrees with the level");
       assert (!retire || (state == DONE))
         else $error("context retired before its end");
     end

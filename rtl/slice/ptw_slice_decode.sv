@@ -18,6 +18,7 @@ module ptw_slice_decode
 
   output logic step_next,
   output logic [39:0] next_node,
+  output logic [39:3] next_slot,
   output logic step_end,
   output logic [2:0] end_status,
   output logic [36:0] end_address,
@@ -63,10 +64,13 @@ module ptw_slice_decode
 
   assign end_address = decode_slot;
 
-  // Train with the line that the child step reads, found beside next_node
+  // Find the child step's slot beside next_node, for the context and for training
+  // The child base already holds the linear-map base, the tag bits and the child's slot offset and digit,
+  // so one carry-propagate subtract gives the slot.
   logic [LINE_W-1:0] child_line;
 
-  assign child_line = LINE_W'((decode_entry[39:0] - decode_child_base) >> 6);
+  assign next_slot = 37'((decode_entry[39:0] - decode_child_base) >> 3);
+  assign child_line = next_slot[39:6];
   assign train_valid = step_next;
   assign train_word = child_line[31:0];
   assign train_reach = child_line[33:32] == decode_parent_high;

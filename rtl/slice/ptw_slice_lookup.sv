@@ -1,35 +1,16 @@
-// Level step stage 1: slot address and line lookup
+// Level step stage 1: line lookup
 
 module ptw_slice_lookup
   import ptw_pkg::*;
 #(
-  parameter int CONTEXT_W = 3,
   parameter int ENTRY_W = 3
 ) (
-  input  logic clk,
-  input  logic rst_n,
-  input  logic scan_en,
-  input  logic [8:0] slot_offset,
-
-  // Issued step
+  // Issued step, from the context registers
   input  logic issue_valid,
-  input  logic [CONTEXT_W-1:0] issue_context,
-  input  logic [39:3] issue_node,
-  input  logic [5:0] issue_digit,
-  input  logic issue_leaf,
-  input  logic [7:0] issue_hash,
-  input  logic issue_predicted,
-
-  // Stage 1 register
-  output logic step_valid,
-  output logic [CONTEXT_W-1:0] step_context,
-  output logic step_leaf,
-  output logic [1:0] step_parent_high,
-  output logic [7:0] step_hash,
-  output logic step_predicted,
+  input  logic [39:3] issue_slot,
+  input  logic [15:0] issue_set_mask,
 
   // Tags
-  output logic [3:0] lookup_set,
   output logic [29:0] lookup_tag,
   input  logic [3:0] lookup_hit,
 
@@ -61,50 +42,16 @@ module ptw_slice_lookup
   output logic [1:0] hit_way
 );
 
-  logic stage_clk;
-  logic [39:3] slot;
-  logic [3:0] issue_set;
+  // Line, tag and set
+  assign lookup_line = issue_slot[39:6];
+  assign lookup_tag = issue_slot[39:10];
 
-  ptw_icg u_gate (
-    .clk(clk),
-    .enable(issue_valid || step_valid || !rst_n),
-    .test_enable(scan_en),
-    .gated_clk(stage_clk)
-  );
-
-  always_ff @(posedge stage_clk) begin
-    if (!rst_n) begin
-      step_valid <= 1'b0;
-    end else begin
-      step_valid <= issue_valid;
+  always_comb begin
+    hit_set = '0;
+    for (int s = 0; s < 16; s++) begin
+      hit_set = hit_set | ({4{issue_set_mask[s]}} & 4'(s));
     end
   end
-
-  // Form the slot address in the issue cycle, which leaves the whole stage to the lookup
-  logic [9:0] addend;
-  logic [39:3] issue_slot;
-
-  assign addend = {1'b0, slot_offset} + {4'd0, issue_digit};
-  assign issue_slot = issue_node + {27'd0, addend};
-
-  ptw_slice_set_index u_index (
-    .line(issue_slot[17:6]),
-    .set(issue_set)
-  );
-
-  always_ff @(posedge stage_clk) begin
-    step_context <= issue_context;
-    slot <= issue_slot;
-    lookup_set <= issue_set;
-    step_parent_high <= issue_node[39:38];
-    step_leaf <= issue_leaf;
-    step_hash <= issue_hash;
-    step_predicted <= issue_predicted;
-  end
-
-  // Line and tag
-  assign lookup_line = slot[39:6];
-  assign lookup_tag = slot[39:10];
 
   // Hit, join, allocate or replay
   logic tag_hit;
@@ -115,7 +62,7 @@ module ptw_slice_lookup
   logic [ENTRY_W-1:0] match_entry;
 
   assign tag_hit = lookup_hit != 4'b0000;
-  assign victim_conflict = write_valid && write_install && (write_set == lookup_set) && lookup_hit[write_way];
+  assign victim_conflict = write_valid && write_install && issue_set_mask[write_set] && lookup_hit[write_way];
   assign fill_match = write_valid && (write_line == lookup_line);
   assign entry_hit = lookup_match != '0;
 
@@ -143,7 +90,7 @@ module ptw_slice_lookup
     wait_entry = match_entry;
     demand_allocate = 1'b0;
     join_valid = 1'b0;
-    if (step_valid) begin
+    if (issue_valid) begin
       if (tag_hit) begin
         hit_valid = !victim_conflict;
         step_replay = victim_conflict;
@@ -165,7 +112,6 @@ module ptw_slice_lookup
   end
 
   assign join_entry = match_entry;
-  assign hit_slot = slot;
-  assign hit_set = lookup_set;
+  assign hit_slot = issue_slot;
 
 endmodule

@@ -10,19 +10,13 @@ module ptw_slice_predictor
   input  logic prefetch_enable,
   input  logic [LINE_W-1:0] window,
 
-  // Issued step
+  // Issued step in stage 1, with the index of its node line and level
   input  logic issue_valid,
-  input  logic [LINE_W-1:0] issue_line,
-  input  logic [2:0] issue_level,
   input  logic issue_leaf,
-  output logic [7:0] issue_hash,
-  output logic issue_predicted,
+  input  logic [7:0] issue_hash,
+  input  logic [1:0] issue_parent_high,
 
-  // Stage 1
-  input  logic step_valid,
-  input  logic [7:0] step_hash,
-  input  logic step_predicted,
-  input  logic [1:0] step_parent_high,
+  // Prediction in stage 2
   output logic prediction_valid,
   output logic [31:0] prediction,
 
@@ -52,10 +46,6 @@ module ptw_slice_predictor
   output logic [31:0] array_wdata,
   input  logic [31:0] array_rdata
 );
-
-  // Hash the node line and level
-  assign issue_hash = issue_line[7:0] ^ issue_line[15:8] ^ issue_line[23:16] ^ issue_line[31:24]
-                      ^ {issue_line[33:32], 6'd0} ^ {issue_level, 5'd0};
 
   // Training register, written ahead of reads
   logic write_pending;
@@ -93,6 +83,7 @@ module ptw_slice_predictor
   // Only a write takes the port from an issued step, because clearing an
   // entry outside the reach changes just its valid bit.
   logic array_write;
+  logic issue_predicted;
 
   assign array_write = write_pending && write_reach;
   assign issue_predicted = issue_valid && !issue_leaf && prefetch_enable && !array_write;
@@ -113,7 +104,33 @@ module ptw_slice_predictor
     end
   end
 
-  assign prediction_valid = step_valid && step_predicted && entry_valid[step_hash];
+  // Stage 2 register of the read
+  logic predict_clk;
+  logic predict_valid;
+  logic [7:0] predict_hash;
+  logic [1:0] predict_parent_high;
+
+  ptw_icg u_predict_gate (
+    .clk(clk),
+    .enable(issue_predicted || predict_valid || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(predict_clk)
+  );
+
+  always_ff @(posedge predict_clk) begin
+    if (!rst_n) begin
+      predict_valid <= 1'b0;
+    end else begin
+      predict_valid <= issue_predicted;
+    end
+  end
+
+  always_ff @(posedge predict_clk) begin
+    predict_hash <= issue_hash;
+    predict_parent_high <= issue_parent_high;
+  end
+
+  assign prediction_valid = predict_valid && entry_valid[predict_hash];
   assign prediction = array_rdata;
 
   // Prefetch candidate
@@ -151,7 +168,7 @@ module ptw_slice_predictor
 
   always_ff @(posedge candidate_clk) begin
     if (prediction_valid) begin
-      candidate_line <= {step_parent_high, array_rdata};
+      candidate_line <= {predict_parent_high, array_rdata};
     end
   end
 

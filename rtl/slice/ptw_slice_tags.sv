@@ -10,8 +10,8 @@ module ptw_slice_tags
   input  logic scan_en,
   input  logic flush,
 
-  // Stage 1 lookup
-  input  logic [3:0] lookup_set,
+  // Stage 1 lookup, with the set as a one-hot mask
+  input  logic [15:0] lookup_set_mask,
   input  logic [29:0] lookup_tag,
   output logic [3:0] lookup_hit,
 
@@ -110,8 +110,23 @@ module ptw_slice_tags
   end
 
   // Stage 1 lookup port
+  // The set arrives one-hot from the context registers, so the way select is a flat AND-OR.
+  logic [29:0] way_tag [4];
+  logic [3:0] way_valid;
+
+  always_comb begin
+    for (int w = 0; w < 4; w++) begin
+      way_tag[w] = '0;
+      way_valid[w] = 1'b0;
+      for (int s = 0; s < 16; s++) begin
+        way_tag[w] = way_tag[w] | ({30{lookup_set_mask[s]}} & line_tag[s * 4 + w]);
+        way_valid[w] = way_valid[w] | (lookup_set_mask[s] & line_valid[s * 4 + w]);
+      end
+    end
+  end
+
   for (genvar w = 0; w < 4; w++) begin : gen_lookup
-    assign lookup_hit[w] = line_valid[{lookup_set, 2'(w)}] && (line_tag[{lookup_set, 2'(w)}] == lookup_tag);
+    assign lookup_hit[w] = way_valid[w] && (way_tag[w] == lookup_tag);
   end
 
   // Probe port, shared by the fill and the prefetch check

@@ -9,6 +9,7 @@ module ptw_slice_walkers
   input  logic clk,
   input  logic rst_n,
   input  logic scan_en,
+  input  logic [8:0] slot_offset,
 
   // Request queue head
   input  logic head_valid,
@@ -20,19 +21,18 @@ module ptw_slice_walkers
   input  logic [63:0] head_tombstone,
   output logic head_take,
 
-  // Issue
+  // Issue, which is stage 1
   input  logic issue_hold,
   input  logic leaf_allowed,
   output logic issue_valid,
   output logic [CONTEXT_W-1:0] issue_context,
-  output logic [39:3] issue_node,
-  output logic [5:0] issue_digit,
-  output logic [2:0] issue_level,
+  output logic [39:3] issue_slot,
+  output logic [15:0] issue_set_mask,
+  output logic [7:0] issue_hash,
+  output logic [1:0] issue_parent_high,
   output logic issue_leaf,
 
   // Stage 1 and 2 outcomes
-  input  logic lookup_valid,
-  input  logic [CONTEXT_W-1:0] lookup_context,
   input  logic lookup_replay,
   input  logic lookup_wait,
   input  logic [ENTRY_W-1:0] lookup_entry,
@@ -49,6 +49,7 @@ module ptw_slice_walkers
   input  logic [CONTEXT_W-1:0] decode_context,
   input  logic decode_next,
   input  logic [39:0] decode_node,
+  input  logic [39:3] decode_next_slot,
   input  logic decode_end,
   input  logic [2:0] decode_status,
   input  logic [36:0] decode_address,
@@ -62,9 +63,10 @@ module ptw_slice_walkers
   input  logic [LINE_W-1:0] request_line,
   output logic request_held,
 
-  // Read request pins, for the check
+  // Read request pins and the linear-map base, for the checks
   input  logic rdreq_valid,
   input  logic [LINE_W-1:0] rdreq_addr,
+  input  logic [39:0] base,
 
   // Leaf records
   input  logic leaf_ready,
@@ -83,7 +85,10 @@ module ptw_slice_walkers
   logic [WALK_ID_W-1:0] context_id [WALKERS];
   logic [2:0] context_status [WALKERS];
   logic [2:0] context_level [WALKERS];
-  logic [39:0] context_node [WALKERS];
+  logic [39:3] context_slot [WALKERS];
+  logic [15:0] context_set_mask [WALKERS];
+  logic [7:0] context_hash [WALKERS];
+  logic [1:0] context_parent_high [WALKERS];
   logic [5:0] context_digit [WALKERS];
   logic [5:0] context_next_digit [2**CONTEXT_W];
   logic [63:0] context_tombstone [2**CONTEXT_W];
@@ -116,22 +121,54 @@ module ptw_slice_walkers
 
   assign issue_valid = issue_grant != '0;
 
+  // Select the granted context's registered step, as an AND-OR of the one-hot grant
   always_comb begin
     issue_context = '0;
-    issue_node = '0;
-    issue_digit = '0;
-    issue_level = '0;
+    issue_slot = '0;
+    issue_set_mask = '0;
+    issue_hash = '0;
+    issue_parent_high = '0;
     issue_leaf = 1'b0;
     for (int c = 0; c < WALKERS; c++) begin
-      if (issue_grant[c]) begin
-        issue_context = CONTEXT_W'(c);
-        issue_node = context_node[c][39:3];
-        issue_digit = context_digit[c];
-        issue_level = context_level[c];
-        issue_leaf = context_leaf[c];
-      end
+      issue_context = issue_context | ({CONTEXT_W{issue_grant[c]}} & CONTEXT_W'(c));
+      issue_slot = issue_slot | ({37{issue_grant[c]}} & context_slot[c]);
+      issue_set_mask = issue_set_mask | ({16{issue_grant[c]}} & context_set_mask[c]);
+      issue_hash = issue_hash | ({8{issue_grant[c]}} & context_hash[c]);
+      issue_parent_high = issue_parent_high | ({2{issue_grant[c]}} & context_parent_high[c]);
+      issue_leaf = issue_leaf | (issue_grant[c] & context_leaf[c]);
     end
   end
+
+  // Form the first slot address, set and predictor index at dispatch, off the level loop
+  logic [9:0] head_addend;
+  logic [39:3] head_slot;
+  logic [3:0] head_set;
+  logic [15:0] head_set_mask;
+  logic [7:0] head_hash;
+
+  assign head_addend = {1'b0, slot_offset} + {4'd0, head_digits[INDEX_W-1:INDEX_W-6]};
+  assign head_slot = head_node[39:3] + {27'd0, head_addend};
+
+  ptw_slice_set_index u_head_index (
+    .line(head_slot[17:6]),
+    .set(head_set)
+  );
+
+  assign head_set_mask = 16'd1 << head_set;
+  assign head_hash = predictor_index(head_node[39:6], 3'd0);
+
+  // Set of the child slot that stage 4 returns, and the child node's index without its level
+  logic [3:0] next_set;
+  logic [15:0] next_set_mask;
+  logic [7:0] next_line_hash;
+
+  ptw_slice_set_index u_next_index (
+    .line(decode_next_slot[17:6]),
+    .set(next_set)
+  );
+
+  assign next_set_mask = 16'd1 << next_set;
+  assign next_line_hash = predictor_index(decode_node[39:6], 3'd0);
 
   // Contexts
   for (genvar c = 0; c < WALKERS; c++) begin : gen_context
@@ -144,22 +181,27 @@ module ptw_slice_walkers
       .load(load_grant[c]),
       .load_id(head_id),
       .load_status(head_status),
-      .load_node(head_node),
       .load_digits(head_digits),
       .load_levels(head_levels),
       .load_tombstone(head_tombstone),
+      .load_slot(head_slot),
+      .load_set_mask(head_set_mask),
+      .load_hash(head_hash),
+      .load_parent_high(head_node[39:38]),
       .issue(issue_grant[c]),
-      .step_present((lookup_valid && (lookup_context == CONTEXT_W'(c)))
-                    || (read_valid && (read_context == CONTEXT_W'(c)))
-                    || (decode_valid && (decode_context == CONTEXT_W'(c)))),
-      .step_replay((lookup_valid && lookup_replay && (lookup_context == CONTEXT_W'(c)))
-                   || (read_valid && read_replay && (read_context == CONTEXT_W'(c)))),
-      .step_wait(lookup_valid && lookup_wait && (lookup_context == CONTEXT_W'(c))),
+      .issue_replay(lookup_replay),
+      .issue_wait(lookup_wait),
       .wait_entry(lookup_entry),
+      .step_present((read_valid && (read_context == CONTEXT_W'(c)))
+                    || (decode_valid && (decode_context == CONTEXT_W'(c)))),
+      .step_replay(read_valid && read_replay && (read_context == CONTEXT_W'(c))),
       .wake_valid(wake_valid),
       .wake_entry(wake_entry),
       .step_next(decode_valid && decode_next && (decode_context == CONTEXT_W'(c))),
-      .next_node(decode_node),
+      .next_slot(decode_next_slot),
+      .next_set_mask(next_set_mask),
+      .next_line_hash(next_line_hash),
+      .next_parent_high(decode_node[39:38]),
       .step_end(decode_valid && decode_end && (decode_context == CONTEXT_W'(c))),
       .end_status(decode_status),
       .end_address(decode_address),
@@ -171,7 +213,10 @@ module ptw_slice_walkers
       .id(context_id[c]),
       .status(context_status[c]),
       .level(context_level[c]),
-      .node(context_node[c]),
+      .slot(context_slot[c]),
+      .set_mask(context_set_mask[c]),
+      .hash(context_hash[c]),
+      .parent_high(context_parent_high[c]),
       .digit(context_digit[c]),
       .next_digit(context_next_digit[c]),
       .tombstone(context_tombstone[c])
@@ -196,7 +241,7 @@ module ptw_slice_walkers
 
   for (genvar c = 0; c < WALKERS; c++) begin : gen_write
     assign context_write[c] = context_done[c] && (context_status[c] == STATUS_DONE);
-    assign context_match[c] = context_write[c] && (context_node[c][39:6] == request_line);
+    assign context_match[c] = context_write[c] && (context_slot[c][39:6] == request_line);
   end
 
   assign decode_match = decode_valid && decode_end && (decode_status == STATUS_DONE) && (decode_address[36:3] == request_line);
@@ -237,7 +282,7 @@ module ptw_slice_walkers
         retire_id = context_id[c];
         retire_status = context_status[c];
         retire_level = context_level[c];
-        retire_node = context_node[c][39:3];
+        retire_node = context_slot[c];
         retire_tombstone = context_tombstone[c];
       end
     end
@@ -289,11 +334,61 @@ module ptw_slice_walkers
   always_ff @(posedge clk) begin
     if (rst_n && checks_on && rdreq_valid) begin
       for (int c = 0; c < WALKERS; c++) begin
-        assert (!(context_write[c] && (context_node[c][39:6] == rdreq_addr)))
+        assert (!(context_write[c] && (context_slot[c][39:6] == rdreq_addr)))
           else $error("line read sent while context %0d holds a write of it", c);
       end
       assert (!(leaf_valid && (leaf_status == STATUS_DONE) && (leaf_addr[36:3] == rdreq_addr)))
         else $error("line read sent beside a leaf write of it");
+    end
+  end
+
+  // Mark a walk whose slot may have been formed with a base or slot offset that has since changed.
+  // The configuration may change in flight only outside the rules of use, and such a walk is not checked.
+  logic [8:0] offset_seen = '0;
+  logic [39:0] base_seen = '0;
+  logic config_moved;
+  logic [WALKERS-1:0] slot_stale = '0;
+
+  assign config_moved = (slot_offset != offset_seen) || (base != base_seen);
+
+  always_ff @(posedge clk) begin
+    offset_seen <= slot_offset;
+    base_seen <= base;
+    for (int c = 0; c < WALKERS; c++) begin
+      slot_stale[c] <= !load_grant[c] && (slot_stale[c] || (config_moved && !context_idle[c]));
+    end
+  end
+
+  // Follow each walk's node, which the contexts do not keep
+  logic [39:0] check_node [WALKERS];
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < WALKERS; c++) begin
+      if (load_grant[c]) begin
+        check_node[c] <= head_node;
+      end else if (decode_valid && decode_next && (decode_context == CONTEXT_W'(c))) begin
+        check_node[c] <= decode_node;
+      end
+    end
+  end
+
+  // Check that an issued step's registered slot, set and predictor index are those of its node, offset and digit
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_on) begin
+      for (int c = 0; c < WALKERS; c++) begin
+        if (issue_grant[c]) begin
+          assert (slot_stale[c] || config_moved
+                  || (context_slot[c] == (check_node[c][39:3] + 37'(slot_offset) + 37'(context_digit[c]))))
+            else $error("context %0d issued a slot address that is not node + offset + 8 x digit", c);
+          assert (context_set_mask[c] == (16'd1 << (context_slot[c][9:6] ^ context_slot[c][13:10] ^ context_slot[c][17:14])))
+            else $error("context %0d issued a set that is not its slot's", c);
+          assert ((context_hash[c] == predictor_index(check_node[c][39:6], context_level[c]))
+                  && (context_parent_high[c] == check_node[c][39:38]))
+            else $error("context %0d issued a predictor index that is not its node's", c);
+        end
+      end
+      assert ($countones(issue_grant) <= 1)
+        else $error("more than one context issued");
     end
   end
 `endif
