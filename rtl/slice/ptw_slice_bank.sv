@@ -348,16 +348,20 @@ module ptw_slice_bank
     logic data_clk;
     logic push_here;
     logic replaced;
+    logic superseded;
     logic valid;
     logic [KEY_W-1:0] key;
     logic [255:0] data;
 
     assign push_here = write_deferred && push_pick[k];
     assign replaced = install_now && (key[KEY_W-2:0] == {write_set, write_way});
+    // Drop an entry that a direct write-back of its half line supersedes, because that
+    // half line already holds the entry's merge. Left valid, it would drain over the newer one.
+    assign superseded = write_direct && same_key[k];
 
     ptw_icg u_gate (
       .clk(clk),
-      .enable(push_here || replaced || drain_pick[k] || !rst_n),
+      .enable(push_here || replaced || superseded || drain_pick[k] || !rst_n),
       .test_enable(scan_en),
       .gated_clk(buffer_clk)
     );
@@ -369,7 +373,8 @@ module ptw_slice_bank
       .gated_clk(data_clk)
     );
 
-    // Clear on every other edge, because the gate opens only for a push, a replacement or a drain
+    // Clear on every other edge, because the gate opens only for a push, a replacement, a newer
+    // direct write-back or a drain
     always_ff @(posedge buffer_clk) begin
       if (!rst_n) begin
         valid <= 1'b0;
@@ -485,12 +490,25 @@ module ptw_slice_bank
     end
   end
 
+  // Remember the last direct write-back for the checks below
+  logic direct_before = 1'b0;
+  logic [KEY_W-1:0] direct_key;
+
+  always_ff @(posedge clk) begin
+    direct_before <= write_direct;
+    direct_key <= decode_key;
+  end
+
   always_ff @(posedge clk) begin
     if (rst_n && checks_on) begin
       assert (!(write_direct && read_valid && (read_slot[5] == decode_key[KEY_W-1])))
         else $error("leaf write-back met a step read");
       assert (!write_deferred || (push_pick != '0))
         else $error("write buffer overflow");
+      for (int k = 0; k < BUFFER_DEPTH; k++) begin
+        assert (!(direct_before && buffer_valid[k] && (buffer_key[k] == direct_key)))
+          else $error("write buffer entry %0d outlived a direct write-back of its half line", k);
+      end
     end
   end
 `endif
