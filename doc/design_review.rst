@@ -155,12 +155,18 @@ in Verilator through sign-off and in the four-state simulator.
        fill replaces that way first, the write-back is dropped from the cache,
        and the memory write still goes out. Each walk makes exactly one write
        and one record.
-     - pipeline model (``HOLD_MERGED_LEAF``), ``orderings`` with two and
-       three leaf writes to one half line and tombstones of 0, and the bench's
-       check in every run of one write and one record per walk, and
+     - pipeline model (``HOLD_MERGED_LEAF``, ``DISCARD_REPLACED_MERGE`` and
+       ``PAUSE_AFTER_LEAF``, on the four-cycle loop), ``orderings`` with two
+       and three leaf writes to one half line and tombstones of 0, and the
+       bench's check in every run of one write and one record per walk, and
        ``writeback``, which sweeps two fills across a leaf step's write-back
        cycle in each bank, with one and two leaves on a half line, and reads
-       the tombstone back. All pass
+       the tombstone back. All pass. The pipeline model also shows a case that
+       the slice misses: a direct write-back leaves an older buffer entry of
+       the same half line, which later overwrites it (PP-6 in the protocol
+       models document). The model passes only with that entry cleared.
+       ``writeback``, whose read-back would see the lost tombstone, passes
+       and so does not reach the case
    * - DR-12
      - high
      - ``rst_n`` falls asynchronously in the cycle in which ``rdreq_*``

@@ -529,6 +529,14 @@ flight. When several entries have their writes accepted and wait to send, the
 lowest entry goes first. The walk's completion record waits for the response
 with that tag on ``bi_rsp_*``.
 
+A DONE walk takes its tracker entry in the cycle in which the write arbiter
+takes its leaf record, and it always takes the lowest-numbered free entry. An
+entry is free again from the cycle after its walk's completion record has moved
+into the register that hands records to the completion stage. After ``rst_n``
+alone, an entry whose write ``wr_*`` has accepted and whose back-invalidate
+``bi_req_*`` has not yet accepted keeps its number, and every other entry is
+free.
+
 Completion records
 ~~~~~~~~~~~~~~~~~~
 

@@ -15,35 +15,34 @@ Levels
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 12 18 16 16 24
+   :widths: 10 12 18 22 28
 
    * - level
      - module
      - instances
-     - cells, planned
-     - cells, first synthesis
+     - cells
      - SRAMs
    * - top
      - ``ptw``
      - 1
-     - 17,000 of its own
-     - about 40,700 of its own
+     - about 46,000 of its own
      - none
    * - slice
      - ``ptw_slice``
      - ``u_slice0`` to ``u_slice7``
-     - 22,000 each
-     - 22,628 each
+     - about 23,000 each
      - two ``fakeram7_64x256``, one ``fakeram7_256x32``
 
-The slice is a hardened partition, routed on M1 to M6 and placed eight times.
-The top routes signals on M1 to M7, and M8 and M9 carry its power. The figures
-are from the first synthesis at the slow corner. They make about 221,700
-placed cells and 24 SRAMs, against the 193,000 planned, and 63,300 unique
-cells against 39,000.
+The block has about 230,000 cells and 24 SRAMs in all, and about 69,000
+unique cells. These are the sizes that synthesis gives (sign-off counted
+23,004 slice cells and 46,091 top cells in the whole runs at commit 29a5e70),
+and they replace the first estimates of 22,000 and 17,000. The slice is a
+hardened partition, routed on M1 to M6 and placed eight times. The top routes
+signals on M1 to M7, and M8 and M9 carry its power.
 
 The slice parameter ``WALKERS`` (walker contexts, 8 planned, 6 to 12 accepted)
-is set to the value whose slice cell count lies nearest 22,000.
+is set to the value whose slice cell count lies nearest 22,000. The counts
+below are from the first synthesis at the slow corner.
 
 .. list-table::
    :header-rows: 1
@@ -58,14 +57,14 @@ is set to the value whose slice cell count lies nearest 22,000.
    * - 8
      - 24,189
 
-``WALKERS`` is therefore 6. The slice then has a cell area of
-7,257 um\ :sup:`2` with the three SRAMs included, 7,790 flops and 108 clock
+``WALKERS`` is therefore 6. At the first synthesis the slice had a cell area
+of 7,257 um\ :sup:`2` with the three SRAMs included, 7,790 flops and 108 clock
 gates.
 
-The top's own logic has about 40,700 cells, 17,317 flops and 137 clock gates.
-It is about 2.4 times its planned size, because the estimate of 17,000 left
-out storage that the interface rules require. Most of it is in the table below.
-Nothing was added or cut to reach a size.
+The top's own logic holds storage that the interface rules require, which the
+first estimate of 17,000 cells left out. At the first synthesis it had 17,317
+flops and 137 clock gates, and the table below accounts for about 14,050 of
+the flops.
 
 .. list-table::
    :header-rows: 1
@@ -634,9 +633,6 @@ cell in a slice sees the top's drop plus the slice's own.
 The top takes the larger share because its path is long and carries the SRAM
 strips' current, which an early point-fed estimate put at about 2.6% from the
 SRAMs alone.
-A split of 0.8% in the slice and 2.2% at the top was also proposed, and it is
-not adopted because the locked limits in ``signoff/ptw_slice.limits.toml`` and
-``signoff/ptw.limits.toml`` fix 0.6% and 2.4%.
 
 
 Scan
@@ -673,13 +669,16 @@ with its tables, stalls and bypasses. The protocol models document
 (``doc/protocol.rst``) gives their scope, what they leave out and what they
 found, and ``make model`` runs them outside CI.
 
-The models were written against the pipeline as first planned. The pipeline
-described above differs from them in the leaf write-back (the issue pause and
-the two-entry write buffer), in the victim choice and in the steps of stages 3
-and 4 on the victim way, which no longer replay. The models do not cover these
-parts yet. Like the message model, the design holds a slice's line read
-behind that slice's pending write of the same line, as the interface
-specification states under Where requests meet.
+The pipeline model follows the four-cycle level loop, the leaf write-back with
+its issue pause and two-entry write buffer, the victim rule and the steps of
+stages 3 and 4 on the victim way, which do not replay. The message model
+follows the flush rule, under which a step sends a second read of a line whose
+first read was open at the flush. The pipeline model also shows that a leaf's
+direct write-back must clear a buffer entry of the same half line, which the
+slice does not yet do (PP-6 in the protocol models document). Like the message
+model, the design holds a slice's line read behind that slice's pending write
+of the same line, as the interface specification states under Where requests
+meet.
 
 
 Margins for the production ECO

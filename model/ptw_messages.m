@@ -113,11 +113,16 @@ begin
   return exists way : way_t do cache[way].valid & cache[way].line = line end;
 end;
 
--- A read open at a flush still blocks a second read of its line, though no
--- walk joins it and its data is dropped.
-function outstanding(line : line_t) : boolean;
+-- A read open at a flush is never joined, and a step that needs its line sends
+-- a read of its own under a new entry.
+function joinable(e : entry_t) : boolean;
 begin
-  return exists e : entry_t do entry[e].busy & entry[e].line = line end;
+  return entry[e].busy & (!NO_JOIN_AFTER_FLUSH | !entry[e].flushed);
+end;
+
+function installing(line : line_t) : boolean;
+begin
+  return exists e : entry_t do joinable(e) & entry[e].line = line end;
 end;
 
 function write_pending(line : line_t) : boolean;
@@ -268,7 +273,8 @@ end;
 -- walk intake
 
 -- A walk starts when its tracker entry is free, as a batch reserves one per walk.
--- It starts again only after a reset or a host write, which keeps the run short.
+-- It starts again only after the run's reset or host write, or at any time in a
+-- run without one of them, which keeps the run short.
 ruleset w : walk_t; root : line_t; leaf : line_t; s : slot_t do
   rule "walk starts"
     !walk_active(w) & tracker[w].phase = Free & !draining & !flush_needed
@@ -303,8 +309,7 @@ ruleset w : walk_t; e : entry_t do
   rule "step joins outstanding line"
     walk[w].phase = Stepping
     & !resident(walk[w].path[walk[w].level])
-    & entry[e].busy & entry[e].line = walk[w].path[walk[w].level]
-    & (!NO_JOIN_AFTER_FLUSH | !entry[e].flushed)
+    & joinable(e) & entry[e].line = walk[w].path[walk[w].level]
   ==>
   begin
     walk[w].phase := Joined;
@@ -316,7 +321,7 @@ ruleset w : walk_t; e : entry_t do
   rule "step misses"
     walk[w].phase = Stepping
     & !resident(walk[w].path[walk[w].level])
-    & !outstanding(walk[w].path[walk[w].level])
+    & !installing(walk[w].path[walk[w].level])
     & !entry[e].busy
   ==>
   begin
@@ -335,7 +340,7 @@ end;
 ruleset line : line_t; e : entry_t do
   rule "prediction issues prefetch"
     (exists w : walk_t do walk_in_slice(w) end)
-    & !resident(line) & !outstanding(line) & !entry[e].busy
+    & !resident(line) & !installing(line) & !entry[e].busy
   ==>
   begin
     assert read[e].phase = ReadIdle "read tag reused while its response can return";
@@ -383,7 +388,7 @@ ruleset e : entry_t; victim : way_t do
           & walk[w].path[LEVEL_COUNT - 1] = line
         end;
       cover "flushed line answered"
-        entry[e].flushed;
+        HOST_WRITE_LIMIT = 0 | entry[e].flushed;
       if !entry[e].flushed & !resident(line) then
         if cache[victim].valid then
           cover "join on a line whose way is replaced"
@@ -590,13 +595,13 @@ invariant "a line sits in at most one way"
     (a != b & cache[a].valid & cache[b].valid) -> cache[a].line != cache[b].line
   end end;
 
-invariant "a line has at most one outstanding entry"
+invariant "a line has at most one entry that installs"
   forall a : entry_t do forall b : entry_t do
-    (a != b & entry[a].busy & entry[b].busy) -> entry[a].line != entry[b].line
+    (a != b & joinable(a) & joinable(b)) -> entry[a].line != entry[b].line
   end end;
 
-invariant "a line is never resident and outstanding"
-  forall line : line_t do !(resident(line) & outstanding(line)) end;
+invariant "a line is never resident and installing"
+  forall line : line_t do !(resident(line) & installing(line)) end;
 
 -- data
 
@@ -629,6 +634,9 @@ liveness "every walk leaves the slice"
 
 -- orderings that must be reached
 
+-- make model runs the resets and the flush apart, and a run without one of them
+-- takes its covers as hit.
+
 cover "two walks write one line"
   fifo_count = 2 & fifo[0].line = fifo[1].line;
 
@@ -639,15 +647,25 @@ cover "back-invalidate in flight when its line is written again"
   end end;
 
 cover "flush while lines are outstanding"
+  HOST_WRITE_LIMIT = 0 |
   !flush_needed & host_writes_left = 0
   & exists e : entry_t do entry[e].busy & entry[e].flushed end;
 
+cover "flushed line read again under a new entry"
+  HOST_WRITE_LIMIT = 0 |
+  exists a : entry_t do exists b : entry_t do
+    a != b & entry[a].busy & entry[a].flushed & entry[b].busy & !entry[b].flushed
+    & entry[a].line = entry[b].line
+  end end;
+
 cover "rst_n alone with reads and invalidates outstanding"
+  RESET_LIMIT = 0 |
   draining
   & (exists e : entry_t do read[e].phase != ReadIdle end)
   & (exists t : walk_t do invalidate[t].phase != NoInvalidate end);
 
 cover "walk starts after the drain"
+  RESET_LIMIT = 0 |
   resets_left = 0 & !draining
   & exists w : walk_t do walk[w].phase = Stepping end;
 

@@ -5,6 +5,7 @@ const
   LINE_COUNT : 3;
   WAY_COUNT : 2;
   ENTRY_COUNT : 2;
+  BUFFER_COUNT : 2;
   SLOT_COUNT : 2;
   LEVEL_COUNT : 2;
 
@@ -12,7 +13,9 @@ const
   FILL_REGISTER_COMPARE : true;
   MERGE_BYPASS : true;
   HOLD_MERGED_LEAF : true;
-  VICTIM_SPARES_MERGED_LEAF : true;
+  DISCARD_REPLACED_MERGE : true;
+  PAUSE_AFTER_LEAF : true;
+  DIRECT_WRITE_CLEARS_BUFFER : true;
 
 type
   context_t : 1 .. CONTEXT_COUNT;
@@ -22,9 +25,10 @@ type
   way_t : 0 .. WAY_COUNT - 1;
   entry_t : 1 .. ENTRY_COUNT;
   entry_choice_t : 0 .. ENTRY_COUNT;
+  buffer_index_t : 0 .. BUFFER_COUNT - 1;
   slot_t : 0 .. SLOT_COUNT - 1;
   level_t : 0 .. LEVEL_COUNT - 1;
-  stage_t : 1 .. 4;
+  stage_t : 2 .. 4;
   queue_index_t : 0 .. CONTEXT_COUNT - 1;
   queue_count_t : 0 .. CONTEXT_COUNT;
 
@@ -32,7 +36,7 @@ type
   value_t : 0 .. CONTEXT_COUNT;
   half_line_t : array [slot_t] of value_t;
 
-  context_phase_t : enum { Idle, Ready, InPipe, Joined, Finished };
+  context_phase_t : enum { Idle, Ready, Busy, Joined, Finished };
   context_state_t : record
     phase : context_phase_t;
     level : level_t;
@@ -41,6 +45,7 @@ type
     entry : entry_t;
   end;
 
+  -- Stage 3 keeps the half line read in stage 2, stage 4 a leaf's merged half line.
   step_t : record
     valid : boolean;
     context : context_t;
@@ -48,6 +53,7 @@ type
     leaf : boolean;
     way : way_t;
     data : half_line_t;
+    discard : boolean;
   end;
 
   way_state_t : record
@@ -62,7 +68,14 @@ type
     returned : boolean;
   end;
 
-  buffer_t : record
+  fill_t : record
+    valid : boolean;
+    entry : entry_t;
+    way : way_t;
+    install : boolean;
+  end;
+
+  buffer_entry_t : record
     valid : boolean;
     way : way_t;
     line : line_t;
@@ -82,7 +95,10 @@ var
   stage : array [stage_t] of step_t;
   cache : array [way_t] of way_state_t;
   entry : array [entry_t] of entry_state_t;
-  buffer : buffer_t;
+  fill : fill_t;
+  buffer : array [buffer_index_t] of buffer_entry_t;
+  leaf_granted_1 : boolean;
+  leaf_granted_2 : boolean;
   queue : array [queue_index_t] of write_t;
   queue_count : queue_count_t;
 
@@ -103,24 +119,68 @@ begin
   return exists i : queue_index_t do i < queue_count & queue[i].line = line end;
 end;
 
-function pipeline_empty() : boolean;
+function installing() : boolean;
 begin
-  return forall s : stage_t do !stage[s].valid end;
+  return fill.valid & fill.install;
 end;
 
--- A way whose leaf step has merged, or whose merged half line waits in the
--- buffer, can't be replaced, because that merge can't be undone.
-function merged_way(w : way_t) : boolean;
+function at_leaf(c : context_t) : boolean;
 begin
-  return (buffer.valid & buffer.way = w)
-    | (stage[3].valid & stage[3].leaf & stage[3].way = w)
-    | (stage[4].valid & stage[4].leaf & stage[4].way = w);
+  return context[c].level = LEVEL_COUNT - 1;
 end;
 
+function buffer_count() : 0 .. BUFFER_COUNT;
+var count : 0 .. BUFFER_COUNT;
+begin
+  count := 0;
+  for k : buffer_index_t do
+    if buffer[k].valid then
+      count := count + 1;
+    end;
+  end;
+  return count;
+end;
+
+function leaf_count() : 0 .. 3;
+var count : 0 .. 3;
+begin
+  count := 0;
+  for s : stage_t do
+    if stage[s].valid & stage[s].leaf then
+      count := count + 1;
+    end;
+  end;
+  return count;
+end;
+
+function free_count() : 0 .. ENTRY_COUNT;
+var count : 0 .. ENTRY_COUNT;
+begin
+  count := 0;
+  for e : entry_t do
+    if !entry[e].busy then
+      count := count + 1;
+    end;
+  end;
+  return count;
+end;
+
+-- A leaf merge in stage 4 that will still be written to its way
+function write_back_pending() : boolean;
+begin
+  return stage[4].valid & stage[4].leaf & !stage[4].discard;
+end;
+
+-- A way is held by a step in stages 2 to 4 and by a write buffer entry.
 function held_way(w : way_t) : boolean;
 begin
-  return merged_way(w)
-    | exists s : stage_t do s > 1 & stage[s].valid & stage[s].way = w end;
+  return (exists s : stage_t do stage[s].valid & stage[s].way = w end)
+    | (exists k : buffer_index_t do buffer[k].valid & buffer[k].way = w end);
+end;
+
+function busy_way(w : way_t) : boolean;
+begin
+  return held_way(w) | (installing() & fill.way = w);
 end;
 
 -- idle fields
@@ -133,6 +193,7 @@ begin
   undefine stage[s].leaf;
   undefine stage[s].way;
   undefine stage[s].data;
+  undefine stage[s].discard;
 end;
 
 procedure clear_entry(e : entry_t);
@@ -142,18 +203,20 @@ begin
   undefine entry[e].line;
 end;
 
-procedure clear_buffer();
+procedure clear_buffer(k : buffer_index_t);
 begin
-  buffer.valid := false;
-  undefine buffer.way;
-  undefine buffer.line;
-  undefine buffer.data;
+  buffer[k].valid := false;
+  undefine buffer[k].way;
+  undefine buffer[k].line;
+  undefine buffer[k].data;
 end;
 
-procedure replay(s : stage_t);
+procedure clear_fill();
 begin
-  context[stage[s].context].phase := Ready;
-  clear_step(s);
+  fill.valid := false;
+  undefine fill.entry;
+  undefine fill.way;
+  undefine fill.install;
 end;
 
 startstate "idle"
@@ -182,7 +245,12 @@ begin
   for e : entry_t do
     clear_entry(e);
   end;
-  clear_buffer();
+  clear_fill();
+  for k : buffer_index_t do
+    clear_buffer(k);
+  end;
+  leaf_granted_1 := false;
+  leaf_granted_2 := false;
   undefine queue;
   queue_count := 0;
 end;
@@ -204,9 +272,12 @@ end;
 
 -- memory side
 
+-- A read of a line leaves only while no leaf write of that line is in stage 4,
+-- in a finished context or on its way to memory.
 ruleset e : entry_t do
   rule "line read returns"
     entry[e].busy & !entry[e].returned & !write_pending(entry[e].line)
+    & !(stage[4].valid & stage[4].leaf & stage[4].line = entry[e].line)
   ==>
   begin
     entry[e].returned := true;
@@ -229,246 +300,325 @@ end;
 
 -- victim choice
 
-function allowed_victim(w : way_t) : boolean;
+-- The victim is an empty way that is not busy, or else a way that is not busy,
+-- or else any way but the one the previous fill is installing. A rotating
+-- pointer picks among them, so the model takes any of them.
+function victim_ok(arriving : entry_choice_t; victim : way_t) : boolean;
+var line : line_t;
 begin
-  return !VICTIM_SPARES_MERGED_LEAF | !merged_way(w);
-end;
-
--- A fill takes a way that no step holds where there is one. With no allowed way
--- left it wakes its walks and is not installed.
-function victim_ok(fill : entry_choice_t; victim : way_t) : boolean;
-begin
-  if fill = 0 then
+  if arriving = 0 then
     return victim = 0;
-  elsif resident(entry[fill].line) then
+  end;
+  line := entry[arriving].line;
+  if resident(line) | (installing() & entry[fill.entry].line = line) then
     return victim = 0;
-  elsif exists w : way_t do allowed_victim(w) & !held_way(w) end then
-    return allowed_victim(victim) & !held_way(victim);
-  elsif exists w : way_t do allowed_victim(w) end then
-    return allowed_victim(victim);
+  elsif exists w : way_t do !cache[w].valid & !busy_way(w) end then
+    return !cache[victim].valid & !busy_way(victim);
+  elsif exists w : way_t do !busy_way(w) end then
+    return !busy_way(victim);
   else
-    return victim = 0;
+    return !(installing() & fill.way = victim);
   end;
 end;
 
 -- one clock cycle
 
-ruleset issue : context_choice_t; fill : entry_choice_t; victim : way_t; predict : line_choice_t do
+-- issue: the context granted in this cycle, whose step is in stage 1
+-- arriving: the outstanding entry whose line is on the fill register
+-- predict: the child line that the stage 1 step predicts
+ruleset issue : context_choice_t; arriving : entry_choice_t; victim : way_t; predict : line_choice_t do
   rule "clock"
-    (issue = 0 | context[issue].phase = Ready)
-    & (fill = 0 | (entry[fill].busy & entry[fill].returned))
-    & victim_ok(fill, victim)
-    & (predict = 0 | (stage[1].valid & !stage[1].leaf))
+    (issue = 0
+     | (context[issue].phase = Ready
+        & !(PAUSE_AFTER_LEAF & leaf_granted_2) & buffer_count() = 0
+        & (!at_leaf(issue) | buffer_count() + leaf_count() < BUFFER_COUNT)))
+    & (arriving = 0
+       | (entry[arriving].busy & entry[arriving].returned
+          & !(fill.valid & fill.entry = arriving)))
+    & victim_ok(arriving, victim)
+    & (predict = 0 | (issue != 0 & !at_leaf(issue) & arriving = 0))
   ==>
   var next : array [stage_t] of step_t;
-      held : buffer_t;
+      next_fill : fill_t;
+      install : boolean;
       fill_line : line_t;
-      installed : boolean;
+      replaced : boolean;
       write_back : boolean;
-      block_issue : boolean;
+      write_direct : boolean;
+      write_deferred : boolean;
+      bank_busy : boolean;
+      drained : boolean;
+      pushed : boolean;
       base : half_line_t;
       c : context_t;
+      line : line_t;
       hit : boolean;
       hit_way : way_t;
+      demand_free : boolean;
+      demand_entry : entry_t;
+      prefetch_entry : entry_t;
+      allocate_demand : boolean;
+      allocate_prefetch : boolean;
+      arriving_line : line_t;
       woken : array [context_t] of boolean;
   begin
-    -- The fill wakes the contexts joined before this cycle's edge.
+    -- fill in its write cycle
+    install := installing();
+    if fill.valid then
+      fill_line := entry[fill.entry].line;
+    end;
     for k : context_t do
-      woken[k] := fill != 0 & context[k].phase = Joined;
+      woken[k] := fill.valid & context[k].phase = Joined;
       if woken[k] then
-        woken[k] := context[k].entry = fill;
+        woken[k] := context[k].entry = fill.entry;
       end;
     end;
 
-    installed := false;
-    if fill != 0 then
-      fill_line := entry[fill].line;
-      installed := !resident(fill_line) & allowed_victim(victim);
-    end;
-
-    -- write back last cycle's merge when the bank is free
-    held := buffer;
-    write_back := buffer.valid & fill = 0 & !stage[2].valid;
-    if write_back then
-      cache[buffer.way].data := buffer.data;
-      clear_buffer();
-    elsif buffer.valid & !HOLD_MERGED_LEAF then
-      -- no buffer: the merged line is lost and the leaf step goes round again
-      clear_buffer();
-      if stage[4].valid & stage[4].leaf then
-        context[stage[4].context].phase := Ready;
-        clear_step(4);
+    -- free entries, lowest for demand and highest for prefetch
+    demand_free := false;
+    for e : entry_t do
+      if !entry[e].busy then
+        if !demand_free then
+          demand_entry := e;
+        end;
+        demand_free := true;
+        prefetch_entry := e;
       end;
     end;
 
-    -- stage 4: decode and next address
+    -- stage 4: write back a leaf merge, or defer it while the fill takes the banks
+    write_back := false;
+    if write_back_pending() then
+      replaced := install & fill.way = stage[4].way;
+      write_back := !(DISCARD_REPLACED_MERGE & replaced);
+    end;
+    write_direct := write_back & !install;
+    write_deferred := write_back & install;
+
+    -- stage 3: slot select from the bank, from stage 4 or from the buffer
+    next[4] := stage[3];
+    if stage[3].valid then
+      c := stage[3].context;
+      base := stage[3].data;
+      if MERGE_BYPASS then
+        for k : buffer_index_t do
+          if buffer[k].valid & buffer[k].way = stage[3].way then
+            cover "step takes its half line from the buffer" true;
+            base := buffer[k].data;
+          end;
+        end;
+        if write_back_pending() & stage[4].way = stage[3].way then
+          base := stage[4].data;
+        end;
+      end;
+      assert base = expected[stage[3].line] "step reads a stale half line";
+      if stage[3].leaf then
+        cover "two leaf steps on one half line, the first's write-back meets a fill"
+          write_deferred & stage[4].way = stage[3].way;
+        base[context[c].slot] := c;
+        expected[stage[3].line][context[c].slot] := c;
+        next[4].data := base;
+        next[4].discard := DISCARD_REPLACED_MERGE & install & fill.way = stage[3].way;
+        cover "a merge is discarded because the fill replaces its way" next[4].discard;
+      end;
+    end;
+
+    -- stage 2: half-line bank read, replayed when the fill takes the banks
+    next[3] := stage[2];
+    if stage[2].valid then
+      if install then
+        context[stage[2].context].phase := Ready;
+        next[3].valid := false;
+      else
+        assert !write_direct "leaf write-back meets a step read";
+        next[3].data := cache[stage[2].way].data;
+      end;
+    end;
+
+    -- stage 4: decode, and the next slot address back to the context
     if stage[4].valid then
       c := stage[4].context;
       if stage[4].leaf then
         context[c].phase := Finished;
+        queue[queue_count].line := stage[4].line;
+        queue[queue_count].slot := context[c].slot;
+        queue[queue_count].value := c;
+        queue_count := queue_count + 1;
       else
         context[c].level := context[c].level + 1;
         context[c].phase := Ready;
       end;
     end;
 
-    -- stage 3: slot select and leaf merge
-    next[4] := stage[3];
-    if stage[3].valid then
-      c := stage[3].context;
-      base := stage[3].data;
-      if MERGE_BYPASS & held.valid & held.way = stage[3].way then
-        base := held.data;
-      end;
-      assert base = expected[stage[3].line] "step reads a stale half line";
-      if stage[3].leaf then
-        if buffer.valid & buffer.way != stage[3].way then
-          -- the buffer still holds another half line: replay before merging
-          context[c].phase := Ready;
-          next[4].valid := false;
-        else
-          cover "second merge on a held half line" buffer.valid;
-          base[context[c].slot] := c;
-          expected[stage[3].line][context[c].slot] := c;
-          buffer.valid := true;
-          buffer.way := stage[3].way;
-          buffer.line := stage[3].line;
-          buffer.data := base;
-          queue[queue_count].line := stage[3].line;
-          queue[queue_count].slot := context[c].slot;
-          queue[queue_count].value := c;
-          queue_count := queue_count + 1;
-        end;
-      end;
-    end;
-
-    -- stage 2: half-line bank read
-    next[3] := stage[2];
-    if stage[2].valid then
-      if fill != 0 then
-        -- the fill owns both banks this cycle
-        context[stage[2].context].phase := Ready;
-        next[3].valid := false;
-      else
-        next[3].data := cache[stage[2].way].data;
-      end;
-    end;
-
-    -- stage 1: tag, outstanding and fill-register compare
-    next[2] := stage[1];
-    if stage[1].valid then
-      c := stage[1].context;
+    -- stage 1: tag compare, fill-register compare and outstanding-line match
+    next[2].valid := false;
+    allocate_demand := false;
+    if issue != 0 then
+      c := issue;
+      line := context[c].path[context[c].level];
       hit := false;
       for w : way_t do
-        if cache[w].valid & cache[w].line = stage[1].line then
+        if cache[w].valid & cache[w].line = line then
           hit := true;
           hit_way := w;
         end;
       end;
-      if FILL_REGISTER_COMPARE & fill != 0 & fill_line = stage[1].line then
-        cover "step meets the fill of its line" true;
-        if installed then
-          next[2].way := victim;
-        elsif hit then
+      next[2].context := c;
+      next[2].line := line;
+      next[2].leaf := at_leaf(c);
+      if hit then
+        if install & fill.way = hit_way then
+          cover "step in stage 1 hits the victim way" true;
+        else
+          next[2].valid := true;
           next[2].way := hit_way;
-        else
-          context[c].phase := Ready;
-          next[2].valid := false;
         end;
-      elsif hit then
-        next[2].way := hit_way;
-      else
-        next[2].valid := false;
-        context[c].phase := Ready;
+      elsif FILL_REGISTER_COMPARE & fill.valid & fill_line = line then
+        cover "step meets the fill of its line" true;
+        if install then
+          next[2].valid := true;
+          next[2].way := fill.way;
+        end;
+      elsif outstanding(line) then
         for e : entry_t do
-          if entry[e].busy & entry[e].line = stage[1].line then
+          if entry[e].busy & entry[e].line = line then
             context[c].phase := Joined;
             context[c].entry := e;
           end;
         end;
-        for e : entry_t do
-          if context[c].phase = Ready & !entry[e].busy then
-            entry[e].busy := true;
-            entry[e].line := stage[1].line;
-            entry[e].returned := false;
-            context[c].phase := Joined;
-            context[c].entry := e;
-          end;
-        end;
+      elsif demand_free then
+        allocate_demand := true;
+        context[c].phase := Joined;
+        context[c].entry := demand_entry;
       end;
+      if next[2].valid then
+        context[c].phase := Busy;
+      end;
+    end;
 
-      -- predictor prefetch
-      if predict != 0 then
-        if resident(predict) | outstanding(predict) then
-          cover "prefetch of a present or outstanding line dropped" true;
-        else
-          for e : entry_t do
-            if !entry[e].busy & !outstanding(predict) then
-              entry[e].busy := true;
-              entry[e].line := predict;
-              entry[e].returned := false;
-            end;
-          end;
+    -- predictor: a prefetch keeps one entry back for demand misses
+    allocate_prefetch := false;
+    if predict != 0 then
+      if resident(predict) | outstanding(predict)
+         | (install & fill_line = predict)
+         | (allocate_demand & line = predict) then
+        cover "prefetch of a present or outstanding line dropped" true;
+      elsif free_count() > 1 then
+        allocate_prefetch := true;
+      end;
+    end;
+
+    -- fill register: drop a present line, choose the victim from this cycle's ways
+    next_fill.valid := false;
+    if arriving != 0 then
+      arriving_line := entry[arriving].line;
+      next_fill.valid := true;
+      next_fill.entry := arriving;
+      next_fill.install := !(resident(arriving_line) | (install & fill_line = arriving_line));
+      if next_fill.install then
+        next_fill.way := victim;
+        cover "fill replaces a way held by a step" held_way(victim);
+        cover "fill right behind another fill" install;
+      end;
+    end;
+
+    -- bank writes, by priority: fill, leaf write-back, buffer drain
+    if install then
+      cache[fill.way].valid := true;
+      cache[fill.way].line := fill_line;
+      cache[fill.way].data := memory[fill_line];
+      assert memory[fill_line] = expected[fill_line] "fill brings a stale line";
+    elsif write_direct then
+      cache[stage[4].way].data := stage[4].data;
+    end;
+
+    bank_busy := install | write_direct | stage[2].valid;
+    drained := false;
+    for k : buffer_index_t do
+      if buffer[k].valid & !bank_busy & !drained then
+        cache[buffer[k].way].data := buffer[k].data;
+        clear_buffer(k);
+        drained := true;
+      end;
+    end;
+
+    -- buffer: drop entries of the replaced way, then take a deferred write-back
+    for k : buffer_index_t do
+      if buffer[k].valid then
+        if DISCARD_REPLACED_MERGE & install & buffer[k].way = fill.way then
+          clear_buffer(k);
+        elsif DIRECT_WRITE_CLEARS_BUFFER & write_direct & buffer[k].way = stage[4].way then
+          clear_buffer(k);
         end;
       end;
     end;
 
-    -- fill: write both banks of the victim, replay steps on it, wake joined contexts
-    if fill != 0 then
-      if installed then
-        cover "fill replaces a way held by a step" held_way(victim);
-        for s : stage_t do
-          if s > 1 & next[s].valid then
-            if next[s].way = victim & !(next[s].leaf & s > 2)
-               & !(s = 2 & stage[1].line = fill_line) then
-              context[next[s].context].phase := Ready;
-              next[s].valid := false;
-            end;
-          end;
+    if write_deferred & HOLD_MERGED_LEAF then
+      pushed := false;
+      for k : buffer_index_t do
+        if buffer[k].valid & buffer[k].way = stage[4].way then
+          buffer[k].data := stage[4].data;
+          pushed := true;
         end;
-        cache[victim].valid := true;
-        cache[victim].line := fill_line;
-        cache[victim].data := memory[fill_line];
-        assert memory[fill_line] = expected[fill_line] "fill brings a stale line";
       end;
+      for k : buffer_index_t do
+        if !buffer[k].valid & !pushed then
+          buffer[k].valid := true;
+          buffer[k].way := stage[4].way;
+          buffer[k].line := stage[4].line;
+          buffer[k].data := stage[4].data;
+          pushed := true;
+        end;
+      end;
+      assert pushed "write buffer overflow";
+    end;
+
+    -- outstanding entries
+    if allocate_demand then
+      entry[demand_entry].busy := true;
+      entry[demand_entry].line := line;
+      entry[demand_entry].returned := false;
+    end;
+    if allocate_prefetch then
+      entry[prefetch_entry].busy := true;
+      entry[prefetch_entry].line := predict;
+      entry[prefetch_entry].returned := false;
+    end;
+    if fill.valid then
       for k : context_t do
         if woken[k] then
           context[k].phase := Ready;
           undefine context[k].entry;
         end;
       end;
-      clear_entry(fill);
+      clear_entry(fill.entry);
     end;
 
-    -- A leaf step in stage 2 merges next cycle and writes back the cycle after,
-    -- so the issue slot now is given up to keep stage 2 empty then. A held
-    -- buffer gives up issue slots until it gets its bank cycle.
-    block_issue := (stage[2].valid & stage[2].leaf) | (buffer.valid & !write_back);
-
-    -- issue
-    next[1].valid := false;
-    if issue != 0 & !block_issue then
-      c := issue;
-      context[c].phase := InPipe;
-      next[1].valid := true;
-      next[1].context := c;
-      next[1].line := context[c].path[context[c].level];
-      next[1].leaf := context[c].level = LEVEL_COUNT - 1;
-    end;
+    -- issue pause two cycles after a leaf grant, for the leaf's write-back
+    leaf_granted_2 := leaf_granted_1;
+    leaf_granted_1 := issue != 0 & at_leaf(issue);
 
     -- latch the stages, keeping only the fields each one uses
     for s : stage_t do
       if next[s].valid then
         stage[s] := next[s];
-        if s != 3 then
-          undefine stage[s].data;
+        if s = 2 | !stage[s].leaf then
+          undefine stage[s].discard;
         end;
-        if s = 1 then
-          undefine stage[s].way;
+        if s = 2 | (s = 4 & !stage[s].leaf) then
+          undefine stage[s].data;
         end;
       else
         clear_step(s);
       end;
+    end;
+    if next_fill.valid then
+      fill := next_fill;
+      if !fill.install then
+        undefine fill.way;
+      end;
+    else
+      clear_fill();
     end;
   end;
 end;
@@ -485,27 +635,41 @@ invariant "a line has at most one outstanding entry"
     (a != b & entry[a].busy & entry[b].busy) -> entry[a].line != entry[b].line
   end end;
 
+invariant "a line is never resident and outstanding"
+  forall l : line_t do !(resident(l) & outstanding(l)) end;
+
 invariant "a joined context waits on a busy entry"
   forall c : context_t do
     context[c].phase = Joined -> entry[context[c].entry].busy
   end;
 
-invariant "the buffer belongs to the line in its way"
-  buffer.valid -> (cache[buffer.way].valid & cache[buffer.way].line = buffer.line);
+invariant "a pending write-back belongs to the line in its way"
+  (write_back_pending() ->
+     (cache[stage[4].way].valid & cache[stage[4].way].line = stage[4].line))
+  & forall k : buffer_index_t do
+      buffer[k].valid -> (cache[buffer[k].way].valid & cache[buffer[k].way].line = buffer[k].line)
+    end;
 
 -- data
+
+-- A way's newest pending write-back is the one in stage 4, then the buffer's.
+invariant "the newest pending write-back holds the current line"
+  (write_back_pending() -> stage[4].data = expected[stage[4].line])
+  & forall k : buffer_index_t do
+      (buffer[k].valid & !(write_back_pending() & stage[4].way = buffer[k].way))
+        -> buffer[k].data = expected[buffer[k].line]
+    end;
 
 invariant "resident lines equal memory plus pending writes"
   forall w : way_t do
     cache[w].valid ->
-      ((buffer.valid & buffer.way = w) | cache[w].data = expected[cache[w].line])
+      (cache[w].data = expected[cache[w].line]
+       | (write_back_pending() & stage[4].way = w)
+       | exists k : buffer_index_t do buffer[k].valid & buffer[k].way = w end)
   end;
 
-invariant "the buffer holds the current line"
-  buffer.valid -> buffer.data = expected[buffer.line];
-
 invariant "memory holds every write once the queue is empty"
-  queue_count = 0 -> memory = expected;
+  (queue_count = 0 & !(stage[4].valid & stage[4].leaf)) -> memory = expected;
 
 -- deadlock
 
@@ -513,10 +677,6 @@ liveness "every walk finishes"
   forall c : context_t do context[c].phase = Idle | context[c].phase = Finished end;
 
 -- orderings that must be reached
-
-cover "two leaf steps on one half line, the first's write-back meets a fill"
-  buffer.valid & stage[4].valid & stage[4].leaf
-  & exists e : entry_t do entry[e].busy & entry[e].returned end;
 
 cover "two walks merged into one line"
   queue_count = 2 & queue[0].line = queue[1].line;
