@@ -886,9 +886,10 @@ The line cache holds 64 lines in 4 ways of 16 sets. For a line address
     tag = line[33:4]
 
 A fill is installed unless its line is already cached or its entry was
-outstanding at a flush. A level step takes an issue cycle and four stages
+outstanding at a flush. A level step takes four stages of one cycle each
 (1 tag lookup, 2 bank read, 3 slot select and tombstone merge, 4 decode and
-write-back). A way is held while a step in stages 2 to 4 uses it, or while the
+write-back), and the walk's next step can start in the cycle after stage 4. A
+way is held while a step in stages 2 to 4 uses it, or while the
 slice's write buffer holds a tombstone merge for it that has not yet reached
 the cache. The victim is chosen among
 the set's ways in this order, and a rotating pointer chooses among the
@@ -1025,8 +1026,10 @@ Where requests meet
      - served normally
    * - a configuration write while ``STATUS.busy`` is 1
      - outside the rules of use. Each walk step uses the old or the new value of
-       each field, in an order left free. The window check follows a change 2
-       cycles later than the subtract, so one step can mix the two
+       each field, in an order left free. A step's slot address is formed from
+       the slot offset and base before the step starts, and its window check
+       uses the base and window in its last stage, so one step can mix the two. A step that
+       waits or repeats keeps its slot address
    * - leaf records from several slices in one cycle
      - the write arbiter takes one per cycle, round robin over the four
        columns, and each column alternates between its two slices

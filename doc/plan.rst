@@ -59,7 +59,9 @@ below are from the first synthesis at the slow corner.
 
 ``WALKERS`` is therefore 6. At the first synthesis the slice had a cell area
 of 7,257 um\ :sup:`2` with the three SRAMs included, 7,790 flops and 108 clock
-gates.
+gates. With the four-cycle level loop the slice synthesizes to 23,502 cells at
+``WALKERS`` = 6 (commit fca3926) and 24,721 at 7 (commit 165f5f1), so 6 is
+still the value nearest 22,000.
 
 The top's own logic holds storage that the interface rules require, which the
 first estimate of 17,000 cells left out. At the first synthesis it had 17,317
@@ -162,10 +164,12 @@ Slice pipeline
 --------------
 
 A slice holds ``WALKERS`` = 6 walker contexts. Each context holds its walk's
-node address, remaining index digits, level, tombstone and id. New walks wait
-in a walk request queue of 8 entries (2 x ``SKID``) and go to the lowest idle
-context. One context issues a level step per cycle, and a step passes through
-an issue cycle and four stages.
+id, tombstone, level and remaining index digits, and in flops the slot
+address, one-hot set, predictor index and parent bits of its next step. New
+walks wait in a walk request queue of 8 entries (2 x ``SKID``) and go to the
+lowest idle context, which forms the first slot address as it loads. One ready
+context is granted per cycle, and the granted cycle is stage 1 of its level
+step.
 
 .. list-table::
    :header-rows: 1
@@ -173,30 +177,38 @@ an issue cycle and four stages.
 
    * - stage
      - work
-   * - issue
-     - slot address from node, slot offset and digit, and the set index
    * - 1
-     - tag compare against the set's four ways (tags in flops),
-       outstanding-line match, and compare against the line in the fill
-       register
+     - grant, tag compare against the set's four ways (tags in flops),
+       outstanding-line match, compare against the line in the fill
+       register, and the predictor read
    * - 2
-     - read of one 64x256 half-line bank, chosen by address bit 5
+     - read of one 64x256 half-line bank, chosen by address bit 5. The
+       prediction is registered
    * - 3
-     - 64-bit slot select from the 256-bit half line, and the tombstone merge
-       of a leaf step
+     - 64-bit slot select from the 256-bit half line with the write-back
+       bypass, the tombstone merge of a leaf step, and the child base
+       (base + 2) - 8 x (slot offset + next digit)
    * - 4
-     - slot decode, 64-bit subtract of the linear-map base, window check, and
-       the next node address back to the context. A leaf step writes its half
-       line back
+     - slot decode, window check, and the next slot address (entry less child
+       base) with its set and predictor index, written to the context. A leaf
+       step writes its half line back
 
-A step on a resident line returns the next node address at the end of stage 4,
-four cycles after its issue cycle, subtract included. The level loop of issue
-and four stages is therefore 5 cycles, and the slice needs 5 busy contexts to
-issue in every cycle. The window check compares the 65-bit pointer
-against two limits that are computed ahead from ``cfg_base`` and
+A step on a resident line writes the next slot address to its context at the
+end of stage 4, and the context can be granted again in the next cycle. The
+level loop is therefore 4 cycles, subtract included, and the slice needs 4
+busy contexts to issue in every cycle. Stage 3 folds the base, the tag bits,
+the slot offset and the child's digit into the child base, so stage 4 needs
+one subtract for the child's slot. The window check compares the 65-bit
+pointer against two limits that are computed ahead from ``cfg_base`` and
 ``cfg_window``. Its result equals that of the 64-bit subtract, the borrow and
 the window rule, and the limits follow ``cfg_*`` 2 cycles later, which the
 quasi-static configuration allows.
+
+A walk's first slot takes the slot offset at dispatch, from a root node that
+the base converted as the walk entered the queue. Every later slot takes the
+base and slot offset in stage 3 of the step before. A step that waits or
+replays keeps its slot, so a configuration change reaches its slot address
+only at the next level.
 
 The line cache holds 64 lines in 4 ways of 16 sets. The set index is
 ``line[3:0] ^ line[7:4] ^ line[11:8]`` and the tag is ``line[33:4]``.
@@ -239,7 +251,8 @@ A step replays in three cases:
   installed.
 
 Any other step in stage 1 whose line is in the fill register is taken as a hit
-one cycle later, so a walk never joins an entry on the edge that frees it.
+on the fill's way, and its bank read follows the fill's write. A walk therefore
+never joins an entry on the edge that frees it.
 Steps in stages 3 and 4 on the victim way do not replay, because they read
 their data before the write.
 
@@ -248,15 +261,18 @@ Leaf write-back
 
 At the leaf the slice merges the tombstone into the half line read in stage 2,
 and from that merge on the leaf step never repeats. Issue pauses for one cycle
-two cycles after every leaf issue, so the leaf's write-back in stage 4 has a
-bank cycle of its own. When a fill takes the banks in that cycle, the half line
+two cycles after every leaf grant, so the leaf's write-back in stage 4 has a
+bank cycle of its own, and in every cycle in which the write buffer holds an
+entry. When a fill takes the banks in the write-back cycle, the half line
 waits in a write buffer of two entries until a bank cycle is free. The buffer
 holds at most one entry for each half line, and a newer merge overwrites the
-older. A step that reads the same half line takes it from stage 4 first and
-from the buffer otherwise. Leaf issue is throttled so that the buffer entries
-and the leaf steps in flight are never more than 2. If a fill replaces the way
-of a pending write-back, the write-back is discarded from the cache, and the
-walk's memory write still goes out.
+older. In stage 3 a step on the same half line takes it from stage 4 first and
+from the buffer otherwise. A direct write-back clears a buffer entry of its
+half line, because it already holds that entry's merge. Leaf grants are
+throttled so that the buffer entries and the leaf steps in flight are never
+more than 2. If a fill replaces the way of a pending write-back, the
+write-back is discarded from the cache, and the walk's memory write still goes
+out.
 
 A finished context waits in the leaf queue, and the finished contexts send
 their records round robin. A record carries the slot address, tombstone, walk
@@ -266,8 +282,8 @@ Predictor
 ~~~~~~~~~
 
 The predictor (``fakeram7_256x32``) names the child line that the last walk
-through a node used. A non-leaf step reads it in its issue cycle while
-prefetch is enabled, at the index
+through a node used. A non-leaf step reads it in stage 1 while prefetch is
+enabled, at the index
 
 ::
 
@@ -298,8 +314,8 @@ A warm batch of 32 four-level walks, four to each slice, must complete within
 accepts the last leaf write, with back-invalidates left out. The testbench's
 workload run reports it as ``FIGURE warm_batch_cycles N``.
 
-The last walk of the batch takes about 27 cycles from its argument line to its
-write, with every line resident and ``wr_ready`` at 1.
+A walk alone takes 27 cycles from its argument line to its write, with every
+line resident and ``wr_ready`` at 1.
 
 .. list-table::
    :header-rows: 1
@@ -307,18 +323,18 @@ write, with every line resident and ``wr_ready`` at 1.
 
    * - step
      - cycles
-   * - read return to the dealer's register for the slice
+   * - ``rddata_*`` pin register and the line register
      - 2
-   * - dealer register to the slice's walk register
-     - 1
-   * - context load
-     - 1
-   * - four level steps of 5 cycles
-     - 20
+   * - argument buffer to the dealer's walk register for the slice
+     - 2
+   * - slice's walk register, walk request queue and context load
+     - 3
+   * - four level steps of 4 cycles
+     - 16
    * - leaf record into the slice's leaf register
      - 1
-   * - slice leaf register to the column register in the spine
-     - 1
+   * - receive queue to the column register in the spine
+     - 2
    * - write arbiter to the ``wr_*`` register
      - 1
    * - total
@@ -327,14 +343,14 @@ write, with every line resident and ``wr_ready`` at 1.
 The write port is the other bound. With the 16 argument lines back to back, the
 first walks' writes are ready about 12 cycles after the last line, and 32
 writes leave one per cycle, so the last leaves near cycle 43. When the four
-walks of one slice arrive within two cycles, their contexts share the slice's
-one issue slot per cycle, less one slot per walk for the leaf pause, and the
-last of them can slip by up to 3 cycles. The estimate is therefore about 46
-cycles against 48, with little margin. In practice the argument fetch of a
-32-walk batch takes two read round trips, so the first eight lines arrive well
-before the last and fewer writes are left at the last line. The estimate rests
-on the pipeline described above and is replaced by the figure from the
-workload run.
+walks of one slice arrive in consecutive cycles, their contexts take every
+issue slot of the four-cycle loop. The leaf pause and the leaf throttle then
+hold back the last two leaf steps by 2 cycles, which gives about 45 cycles
+against 48. In practice the argument fetch of a 32-walk batch takes two read
+round trips, so the first eight lines arrive well before the last and fewer
+writes are left at the last line. The workload run measured 35 cycles at
+commit 6f3c400, against 38 with the five-cycle loop in the whole sign-off runs
+at commit 29a5e70.
 
 
 Known limitations
@@ -673,9 +689,9 @@ The pipeline model follows the four-cycle level loop, the leaf write-back with
 its issue pause and two-entry write buffer, the victim rule and the steps of
 stages 3 and 4 on the victim way, which do not replay. The message model
 follows the flush rule, under which a step sends a second read of a line whose
-first read was open at the flush. The pipeline model also shows that a leaf's
-direct write-back must clear a buffer entry of the same half line, which the
-slice does not yet do (PP-6 in the protocol models document). Like the message
+first read was open at the flush. The pipeline model also showed that a leaf's
+direct write-back must clear a buffer entry of the same half line (PP-6 in the
+protocol models document), and the slice now does so. Like the message
 model, the design holds a slice's line read behind that slice's pending write
 of the same line, as the interface specification states under Where requests
 meet.
@@ -701,11 +717,11 @@ hold-buffer limits still hold. The test-chip revision leaves room for it.
    * - resized or swapped instances, slice
      - 4%
      -
-     - about 900 (of 22,628 at the first synthesis)
+     - about 940 (of 23,502 at commit fca3926)
    * - resized or swapped instances, top
      - 4%
      -
-     - about 1,630 (of about 40,700 at the first synthesis)
+     - about 1,840 (of 46,091 at commit 29a5e70)
    * - SLVT cells
      - 25%
      - at most 21%
