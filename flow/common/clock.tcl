@@ -114,3 +114,16 @@ proc arrival_range {arrivals} {
     set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
     return [list $low $high $mean]
 }
+
+# Greatest transition at a pin at one corner
+# The pin's slew_max property takes no corner. With the slow and the fast corner in one session it gives the
+# slow corner's transition at the fast one too, so the transition is read from the corner's own report.
+proc corner_slew {pin corner} {
+    set scene [expr {[llength $::corners] > 1 ? [list -scenes $corner] : {}}]
+    with_output_to_variable text { report_slews {*}$scene -digits 3 $pin }
+    set values [lmap {- early late} [regexp -all -inline {([-0-9.]+):([-0-9.]+)} $text] { set late }]
+    if {![llength $values]} {
+        error "no transition at [get_full_name $pin] at $corner"
+    }
+    return [tcl::mathfunc::max {*}$values]
+}

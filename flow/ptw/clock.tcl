@@ -54,12 +54,15 @@ proc trunk_buffer {name x y input} {
 # The clock drops down the channel between the second and third columns to a root at the spine's north edge.
 # Two halves feed two branch points, each midway between a pair of columns, and these feed the four column
 # taps, so every tap sits at the end of the same three spans of wire.
+# The root drives only the drop, to a stem buffer on the trunk line that drives both halves. With the drop and
+# both halves on the root alone, the halves' inputs broke the clock transition limit.
 set trunk_y [expr {$spine_middle + 4000}]
 set root [trunk_buffer clk_trunk_root $entry_x [expr {$spine_high - 2000}] $clock_net]
+set stem [trunk_buffer clk_trunk_stem $entry_x $trunk_y $root]
 set taps {}
 foreach {side first second} {west 0 1 east 2 3} {
     set branch_x [expr {([dict get $column_x $first] + [dict get $column_x $second]) / 2}]
-    set half [trunk_buffer clk_trunk_$side [expr {($entry_x + $branch_x) / 2}] $trunk_y $root]
+    set half [trunk_buffer clk_trunk_$side [expr {($entry_x + $branch_x) / 2}] $trunk_y $stem]
     set branch [trunk_buffer clk_trunk_${side}_branch $branch_x $trunk_y $half]
     foreach column [list $first $second] {
         dict set taps $column [trunk_buffer clk_tap_$column [dict get $column_x $column] $spine_middle $branch]
@@ -210,7 +213,7 @@ proc slice_target {column scene} {
         set name [[$pin getInst] getName]/clk
         with_output_to_variable text { report_arrival {*}$scene_option -digits 2 [get_pins $name] }
         regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late
-        set insertion [slice_insertion_at $scene [get_property [get_pins $name] slew_max]]
+        set insertion [slice_insertion_at $scene [corner_slew [get_pins $name] $scene]]
         set total [expr {$total + ($early + $late) / 2.0 + $insertion}]
     }
     return [expr {$total / [llength [dict get $slice_pins $column]]}]

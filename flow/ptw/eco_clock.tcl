@@ -69,7 +69,7 @@ proc eco_measure {scene} {
             }
             set low [tcl::mathfunc::min {*}$window]
             set high [tcl::mathfunc::max {*}$window]
-            set insertion [slice_insertion_at $scene [get_property [get_pins $slice/clk] slew_max]]
+            set insertion [slice_insertion_at $scene [corner_slew [get_pins $slice/clk] $scene]]
             set mean [expr {[eco_arrival $slice/clk $scene] + $insertion}]
             dict set figures $slice [list $column $low $high $mean [llength $window]]
         }

@@ -29,6 +29,10 @@ proc time_extracted {name} {
     set setup [worst_slack -max]
     set hold [worst_slack -min]
     puts [format "eco: %s setup %.1f ps, hold %.1f ps" $name $setup $hold]
+    foreach scene $corners {
+        puts [format "eco: %s %s setup %.1f ps, hold %.1f ps" $name $scene \
+            [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]]
+    }
     return [list $setup $hold]
 }
 lassign [time_extracted routed] setup hold
