@@ -52,12 +52,12 @@ expect_failure = $(1) > $(2) 2>&1; status=$$?; cat $(2); \
 .PHONY: check-scan check-scan-slice check-scan-top check-reset-x check-flat-timing check-skew check-limits
 .PHONY: check-estimate check-estimate-slice check-estimate-tree check-flat-timing-placed check-skew-placed check-limits-placed check-scan-placed
 .PHONY: check-scan-fails check-reset-x-fails check-flat-timing-fails check-skew-fails check-limits-fails
-.PHONY: check-queue-overflow-fails
+.PHONY: check-queue-overflow-fails check-clock-transitions check-clock-transitions-fails
 
-own-checks: check-scan check-reset-x check-flat-timing check-skew check-limits
+own-checks: check-scan check-reset-x check-flat-timing check-skew check-limits check-clock-transitions
 
 own-checks-fail: check-scan-fails check-reset-x-fails check-flat-timing-fails check-skew-fails check-limits-fails \
-	check-queue-overflow-fails
+	check-queue-overflow-fails check-clock-transitions-fails
 
 # Scan shift through every chain: top, netlists with blocks first, work folder
 scan_check = mkdir -p $(3) && $(CHECKS_ENV) $(CHECKS_PYTHON) scripts/own/scan_shift.py --top $(1) \
@@ -207,6 +207,35 @@ check-skew-fails: check-estimate-slice check-estimate-tree
 		--sdc constraints/ptw_slice_func.sdc --corners SS --limits tests/cases/own/skew_limits_loose.toml \
 		--work $(CHECKS_BUILD)/fails/skew_misfit --misfit '$(CHECK_TIMER_MISFIT)' --timer "$(CHECK_TIMER)",\
 		$(CHECKS_BUILD)/fails/skew_misfit.log,^FAIL clock skew: .*: SS netlists and parasitics do not fit$$)
+
+# Transitions of every clock network pin of both levels on sign-off's extraction, a session a corner
+CLOCK_TRANSITION_PS = 80
+CLOCK_TRANSITION_CASE = $(CHECKS_BUILD)/fails/clock_transitions
+
+check-clock-transitions:
+	$(CHECKS_ENV) $(CHECKS_PYTHON) scripts/own/clock_transitions.py --top ptw \
+		--netlist ptw_slice=$(SIGNOFF_SLICE_OUT)/layout/final.v --netlist ptw=$(SIGNOFF_TOP_OUT)/layout/final.v \
+		--parasitics ptw_slice=$(SIGNOFF_SLICE_OUT)/parasitics --parasitics ptw=$(SIGNOFF_TOP_OUT)/parasitics \
+		--sdc constraints/ptw_func.sdc --corners SS TT FF --limit-ps $(CLOCK_TRANSITION_PS) \
+		--work $(CHECKS_BUILD)/clock_transitions --misfit '$(CHECK_TIMER_MISFIT)' --timer "$(CHECK_TIMER)" --jobs $(CHECK_TIMER_JOBS)
+
+# The slice with its tree root swapped for a weak buffer, and the slice without parasitics
+check-clock-transitions-fails:
+	mkdir -p $(CLOCK_TRANSITION_CASE)
+	sed -f tests/cases/own/clock_transitions_weak_root.sed $(SIGNOFF_SLICE_OUT)/layout/final.v \
+		> $(CLOCK_TRANSITION_CASE)/ptw_slice.v
+	grep -q '^ *BUFx2_ASAP7_75t_R clkbuf_0_clk (' $(CLOCK_TRANSITION_CASE)/ptw_slice.v \
+		|| { echo "the case found no tree root to weaken"; exit 1; }
+	$(call expect_failure,$(CHECKS_ENV) $(CHECKS_PYTHON) scripts/own/clock_transitions.py --top ptw_slice \
+		--netlist ptw_slice=$(CLOCK_TRANSITION_CASE)/ptw_slice.v --parasitics ptw_slice=$(SIGNOFF_SLICE_OUT)/parasitics \
+		--sdc constraints/ptw_slice_func.sdc --corners SS --limit-ps $(CLOCK_TRANSITION_PS) \
+		--work $(CLOCK_TRANSITION_CASE)/weak_root --misfit '$(CHECK_TIMER_MISFIT)' --timer "$(CHECK_TIMER)",\
+		$(CLOCK_TRANSITION_CASE)/weak_root.log,^FAIL clock transitions: .*SS [0-9]* pins over $(CLOCK_TRANSITION_PS) ps)
+	$(call expect_failure,$(CHECKS_ENV) $(CHECKS_PYTHON) scripts/own/clock_transitions.py --top ptw_slice \
+		--netlist ptw_slice=$(SIGNOFF_SLICE_OUT)/layout/final.v --parasitics ptw_slice=$(CLOCK_TRANSITION_CASE)/none \
+		--sdc constraints/ptw_slice_func.sdc --corners SS --limit-ps $(CLOCK_TRANSITION_PS) \
+		--work $(CLOCK_TRANSITION_CASE)/none_run --misfit '$(CHECK_TIMER_MISFIT)' --timer "$(CHECK_TIMER)",\
+		$(CLOCK_TRANSITION_CASE)/none.log,^FAIL clock transitions: no parasitics for ptw_slice at SS)
 
 # Utilization, SLVT share, hold buffers and chain length: slice DEF and netlist, top DEF and netlist
 limits_check = $(CHECKS_PYTHON) scripts/own/design_limits.py --limits $(CHECK_LIMITS) \
