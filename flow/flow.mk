@@ -189,13 +189,20 @@ floorplan_check = LEVEL=$(1) BUILD_DIR=$(2) SETTINGS=$(3) openroad -no_splash -e
 ci-floorplan-check:
 	$(call floorplan_check,ptw_slice,$(CI_BUILD),)
 
-# The settings of tests/cases break three targets, and each must be reported.
+# The settings of tests/cases break three targets, the die aspect and the channels, and each must be reported.
 ci-floorplan-check-fails:
 	$(call floorplan_check,ptw_slice,$(CI_BUILD),tests/cases/floorplan_bad_settings.tcl) \
 		> $(CI_BUILD)/floorplan_bad.log 2>&1; test $$? -eq 1
 	grep "^FAIL routing layers end at M7" $(CI_BUILD)/floorplan_bad.log
 	grep "^FAIL the flow sizes the core for 60" $(CI_BUILD)/floorplan_bad.log
 	grep "^FAIL the SRAM halo of 1.0 um" $(CI_BUILD)/floorplan_bad.log
+	$(call floorplan_check,ptw_slice,$(CI_BUILD),tests/cases/floorplan_bad_aspect.tcl) \
+		> $(CI_BUILD)/floorplan_bad_aspect.log 2>&1; test $$? -eq 1
+	grep "^FAIL die aspect" $(CI_BUILD)/floorplan_bad_aspect.log
+	$(call floorplan_check,ptw_slice,$(CI_BUILD),tests/cases/floorplan_bad_channel.tcl) \
+		> $(CI_BUILD)/floorplan_bad_channel.log 2>&1; test $$? -eq 1
+	grep "^FAIL channel [1-3] of the [a-z]* row is 14.040 um" $(CI_BUILD)/floorplan_bad_channel.log
+	test $$(grep -c "^FAIL channel" $(CI_BUILD)/floorplan_bad_channel.log) -eq 6
 
 floorplan-check-slice: $(SLICE_BUILD)/place.odb
 	$(call floorplan_check,ptw_slice,$(SLICE_BUILD),)

@@ -9,6 +9,18 @@ set block_libs {}
 set corner SS
 source $flow_root/flow/$level/setup.tcl
 
+# Take the top's outline settings, which the die follows from the slice's outline
+if {$level ne "ptw"} {
+    set top_settings [interp create]
+    $top_settings eval [list set flow_root $flow_root]
+    $top_settings eval [list set build $build]
+    $top_settings eval [list source $flow_root/flow/ptw/setup.tcl]
+    foreach name {slice_gap spine_height core_margin} {
+        set $name [$top_settings eval [list set $name]]
+    }
+    interp delete $top_settings
+}
+
 # Apply a settings file under test over the flow's own
 if {[info exists ::env(SETTINGS)] && $::env(SETTINGS) ne ""} {
     puts "check: settings from $::env(SETTINGS)"
@@ -22,6 +34,7 @@ set plan {
     ptw_slice {max_layer M6 utilization 53.0 below 5.0 above 2.0 min_halo 2.0 pin_edges top}
     ptw {max_layer M7 max_channel 12.0 pin_edges {top left}}
 }
+set die_plan {max_channel 12.0 min_aspect 2.4 max_aspect 2.6}
 set target [dict get $plan $level]
 set max_chain 600
 set failures 0
@@ -199,23 +212,12 @@ if {$level eq "ptw_slice"} {
         pass "no cell within [dict get $target min_halo] um of an SRAM"
     }
 } else {
-    set rows {}
     foreach inst $macros {
         set box [$inst getBBox]
         set orient [$inst getOrient]
         set north [expr {[$box yMin] + [$box yMax] > [$die yMin] + [$die yMax]}]
         if {($north && $orient ne "MX") || (!$north && $orient ne "R0")} {
             fail "[$inst getName] in $orient, the plan has MX in the north row and R0 in the south row"
-        }
-        dict lappend rows $north [list [$box xMin] [$box xMax]]
-    }
-    dict for {north spans} $rows {
-        set spans [lsort -integer -index 0 $spans]
-        for {set i 1} {$i < [llength $spans]} {incr i} {
-            set channel [expr {([lindex $spans $i 0] - [lindex $spans $i-1 1]) / $micron}]
-            if {$channel > [dict get $target max_channel]} {
-                fail "a channel of $channel um, over [dict get $target max_channel] um"
-            }
         }
     }
     if {$slice_gap > [dict get $target max_channel]} {
@@ -224,6 +226,63 @@ if {$level eq "ptw_slice"} {
 }
 if {$failures == $before} {
     pass "[llength $macros] macros in place and orientation"
+}
+
+# Die aspect and channels
+# On the slice, the top's die and slice places follow from the slice's outline as the top's floorplan sizes
+# them. On the top they are measured.
+set before $failures
+if {$level eq "ptw"} {
+    set die_width [expr {[$die dx] / $micron}]
+    set die_height [expr {[$die dy] / $micron}]
+    set rows {}
+    foreach inst $macros {
+        set box [$inst getBBox]
+        dict lappend rows [expr {[$box yMin] + [$box yMax] > [$die yMin] + [$die yMax]}] \
+            [list [expr {[$box xMin] / $micron}] [expr {[$box xMax] / $micron}]]
+    }
+} else {
+    set site_width 0.054
+    set row_height 0.27
+    set slice_width [expr {[$die dx] / $micron}]
+    set slice_height [expr {[$die dy] / $micron}]
+    set slice_pitch [expr {ceil(($slice_width + $slice_gap) / $site_width - 1e-6) * $site_width}]
+    set core_height [expr {ceil((2 * $slice_height + $spine_height) / $row_height) * $row_height}]
+    set die_width [expr {3 * $slice_pitch + $slice_width + 2 * $core_margin}]
+    set die_height [expr {$core_height + 2 * $core_margin}]
+    set spans {}
+    for {set column 0} {$column < 4} {incr column} {
+        set x [expr {$core_margin + $column * $slice_pitch}]
+        lappend spans [list $x [expr {$x + $slice_width}]]
+    }
+    set rows [dict create 0 $spans 1 $spans]
+}
+set aspect [expr {$die_width / $die_height}]
+if {$aspect < [dict get $die_plan min_aspect] || $aspect > [dict get $die_plan max_aspect]} {
+    fail [format "die aspect %.3f (%.2f x %.2f um), outside %.1f to %.1f" $aspect $die_width $die_height \
+        [dict get $die_plan min_aspect] [dict get $die_plan max_aspect]]
+} else {
+    pass [format "die aspect %.3f (%.2f x %.2f um)" $aspect $die_width $die_height]
+}
+set widest 0.0
+set channels 0
+dict for {north spans} $rows {
+    set spans [lsort -real -index 0 $spans]
+    for {set i 1} {$i < [llength $spans]} {incr i} {
+        set channel [expr {[lindex $spans $i 0] - [lindex $spans $i-1 1]}]
+        set widest [expr {max($widest, $channel)}]
+        incr channels
+        if {$channel > [dict get $die_plan max_channel] + 1e-6} {
+            fail [format "channel %d of the %s row is %.3f um wide, over %.1f um" $i \
+                [expr {$north ? "north" : "south"}] $channel [dict get $die_plan max_channel]]
+        }
+    }
+}
+if {$channels != 6} {
+    fail "$channels channels between slices, the plan has three in each of two rows"
+}
+if {$failures == $before} {
+    pass [format "$channels channels between slices, the widest %.3f um" $widest]
 }
 
 # Utilization of the core by cells, taps and macros

@@ -12,10 +12,10 @@ proc block_libs {corner} {
 
 # Outline
 # Two rows of four slices face the spine. The spine's height carries the wires of its busiest cut on its
-# horizontal layers. At 80 um, global routing wanted up to 120% of the horizontal tracks beside the third
-# column's slices, so the spine is a quarter taller.
+# horizontal layers. With slices of 176 um, global routing left 354 gcell edges over the reserve below the
+# third column's north slice at 100 um and 214 at 102 um. At 104 um the die would exceed the area goal.
 set slice_gap 10.0
-set spine_height 100.0
+set spine_height 102.0
 set core_margin 2.16
 
 # Routing
@@ -49,7 +49,7 @@ set hold_margin 5
 set routing_adjustments {M2-M5 0.25 M6-M7 0.10}
 
 # Overflow that detailed routing may take on, in gcell edges
-# About 300 edges of M2 and M4 in the band below the third column's north slice stay over the reserve,
+# About 320 edges of M2 and M4 in the band below the third column's north slice stay over the reserve,
 # none over the tracks, where that slice's pins and the bank_state pins fan out into the spine.
 set overflow_allowance 320
 

@@ -71,6 +71,29 @@ place_macro -macro_name [$predictor getName] -location [list $predictor_x 0] -or
 tapcell -tapcell_master $tap_cell -endcap_master $tap_cell -distance 25 \
     -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+# Cap the density of an area, in pieces that leave out the columns of taps within it
+# The detailed placer refuses a fixed cell under a blockage, and the taps of the rows beside an SRAM do not
+# line up with those above it.
+proc cap_density {left low right high density} {
+    set cuts {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne $::tap_cell} continue
+        set box [$inst getBBox]
+        set x0 [expr {[$box xMin] / 1000.0 - 0.01}]
+        set x1 [expr {[$box xMax] / 1000.0 + 0.01}]
+        if {$x1 <= $left || $x0 >= $right || [$box yMax] / 1000.0 <= $low || [$box yMin] / 1000.0 >= $high} continue
+        lappend cuts [list $x0 $x1]
+    }
+    set from $left
+    foreach cut [concat [lsort -unique -real -index 0 $cuts] [list [list $right $right]]] {
+        lassign $cut x0 x1
+        if {$x0 - $from > 0.2} {
+            create_blockage -region [list $from $low $x0 $high] -max_density $density
+        }
+        set from [expr {max($from, $x1)}]
+    }
+}
+
 # Leave room for hold buffers at the SRAM pins
 # The strip starts past the end caps of the rows, which a blockage may not cover.
 set cap_width [expr {[[$db findMaster $tap_cell] getWidth] / 1000.0 + 0.1}]
@@ -85,7 +108,7 @@ foreach inst [list $bank0 $bank1 $predictor] {
         set right [expr {[$box xMin] / 1000.0 - $macro_halo - $cap_width}]
         set left [expr {$right - $pin_strip}]
     }
-    create_blockage -region [list $left $low $right $high] -max_density $pin_strip_density
+    cap_density $left $low $right $high $pin_strip_density
 }
 
 # Place pins on the spine edge

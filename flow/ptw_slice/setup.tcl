@@ -4,9 +4,9 @@ set design ptw_slice
 set sdc_file $flow_root/constraints/ptw_slice_func.sdc
 
 # Outline
-# The width fits four slices and three 10 um channels in the top's 680 um. The height follows
+# The width, 3,260 sites, brings the die to about 2.5:1 with four slices in a row. The height follows
 # from the cell and SRAM area at the target utilization.
-set slice_width 160.38
+set slice_width 176.04
 set target_utilization 0.53
 
 # Cell area added after synthesis, as a share of it
@@ -31,7 +31,9 @@ set pin_pitch 0.072
 set group_gap 1.5
 
 # Placement
-set place_density 0.62
+# Hold fixes gather beside the level-step loop, so the cells are spread over the core rather than packed. At
+# 0.62 the squares of 8 um around the loop's registers were 61% full at the median, at 0.50 they are 49%.
+set place_density 0.50
 
 # Repair margins in ps
 # Hold keeps 12 ps over the uncertainty. Routing took up to 9 ps from the fill
