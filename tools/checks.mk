@@ -52,12 +52,12 @@ expect_failure = $(1) > $(2) 2>&1; status=$$?; cat $(2); \
 .PHONY: check-scan check-scan-slice check-scan-top check-reset-x check-flat-timing check-skew check-limits
 .PHONY: check-estimate check-estimate-slice check-estimate-tree check-flat-timing-placed check-skew-placed check-limits-placed check-scan-placed
 .PHONY: check-scan-fails check-reset-x-fails check-flat-timing-fails check-skew-fails check-limits-fails
-.PHONY: check-queue-overflow-fails check-clock-transitions check-clock-transitions-fails
+.PHONY: check-queue-overflow-fails check-clock-transitions check-clock-transitions-fails check-inside check-inside-fails
 
-own-checks: check-scan check-reset-x check-flat-timing check-skew check-limits check-clock-transitions
+own-checks: check-scan check-reset-x check-flat-timing check-skew check-limits check-clock-transitions check-inside
 
 own-checks-fail: check-scan-fails check-reset-x-fails check-flat-timing-fails check-skew-fails check-limits-fails \
-	check-queue-overflow-fails check-clock-transitions-fails
+	check-queue-overflow-fails check-clock-transitions-fails check-inside-fails
 
 # Scan shift through every chain: top, netlists with blocks first, work folder
 scan_check = mkdir -p $(3) && $(CHECKS_ENV) $(CHECKS_PYTHON) scripts/own/scan_shift.py --top $(1) \
@@ -114,6 +114,54 @@ check-queue-overflow-fails:
 	printf '%s\n' $(addprefix $(abspath $(QUEUE_CASE))/,$(BENCH_SOURCES)) > $(QUEUE_CASE)/sources.f
 	$(call expect_failure,poppy sim --threads $(CHECKS_THREADS) --top ptw_tb -f $(QUEUE_CASE)/sources.f \
 		+test=backpressure +seed=5,$(QUEUE_CASE).log,receive queue overflow)
+
+# Clock gates and SRAM enables of an idle block, and the third victim rule, watched inside the RTL through
+# every run of the bench
+# Sign-off's bench may not reach inside the design, so these monitors are bound in here only.
+INSIDE_SOURCES = $(BENCH_SOURCES) tb/ptw_tb_inside.sv
+INSIDE_RUNS = test=workload test=reset_clk test=reset_reg test=errors test=backpressure,seed=5 \
+	test=orderings,seed=3 test=prefetch test=random,seed=11 test=random,seed=12 test=writeback test=victims test=limits
+INSIDE_WORK = $(CHECKS_BUILD)/inside
+comma := ,
+
+# Run the bench with the monitors: sources folder, plusargs, log
+inside_run = printf '%s\n' $(addprefix $(abspath $(1))/,$(INSIDE_SOURCES)) > $(3).f && \
+	poppy sim --threads $(CHECKS_THREADS) --top ptw_tb -f $(3).f $(2) > $(3) 2>&1
+
+check-inside:
+	mkdir -p $(INSIDE_WORK)
+	status=0; \
+	for run in $(INSIDE_RUNS); do \
+		log=$(INSIDE_WORK)/$$run.log; \
+		args="+$${run//$(comma)/ +}"; \
+		$(call inside_run,.,$$args,$$log); \
+		if grep -q '^INSIDE FAIL' $$log || ! grep -q '^BENCH PASS' $$log; then \
+			grep '^INSIDE FAIL\|^BENCH' $$log | head -n 5; echo "FAIL inside: $$run"; status=1; \
+		else \
+			echo "pass inside: $$run, $$(grep '^inside:' $$log)"; \
+		fi; \
+	done; \
+	exit $$status
+
+# Copies of the RTL with a gate or an SRAM enable held on, and a victims sweep that starts past the offsets
+# that reach the third rule
+INSIDE_CASES = context_gate_open merge_gate_open bank_enable_on
+
+check-inside-fails:
+	rm -rf $(INSIDE_WORK)/fails
+	mkdir -p $(INSIDE_WORK)/fails
+	for case in $(INSIDE_CASES); do \
+		work=$(INSIDE_WORK)/fails/$$case; \
+		mkdir -p $$work && cp -r rtl tb $$work/ && patch -s -p1 -d $$work < tests/cases/own/$$case.patch || exit 1; \
+		$(call inside_run,$$work,+test=workload,$$work.log); \
+		grep '^INSIDE FAIL' $$work.log | head -n 3; \
+		grep -q '^INSIDE FAIL.*idle block' $$work.log || { echo "the check passed a bad input: $$case"; exit 1; }; \
+		echo "failed as it must: $$case"; \
+	done
+	$(call inside_run,.,+test=victims +turn_first_offset=5,$(INSIDE_WORK)/fails/victims.log)
+	grep '^inside:\|^INSIDE FAIL' $(INSIDE_WORK)/fails/victims.log
+	grep -q '^INSIDE FAIL: the victims run' $(INSIDE_WORK)/fails/victims.log || { echo "the check passed a bad input: victims"; exit 1; }
+	echo "failed as it must: victims from offset 5"
 
 # Flat timing across the hierarchy on sign-off's extraction
 check-flat-timing:
