@@ -35,7 +35,8 @@ check-early: ci-flow
 	signoff run signoff/ptw.toml --early $(TOP_EARLY_NETLIST)
 
 # The project's own checks that need no layout, and their bad inputs
-ci-own: check-reset-x check-reset-x-fails check-scan-fails check-limits-fails check-queue-overflow-fails
+ci-own: check-reset-x check-reset-x-fails check-scan-fails check-limits-fails check-queue-overflow-fails \
+	check-inside check-inside-fails
 
 # Every level from RTL to GDS, then sign-off and the project's own checks
 # Each step runs even when an earlier sign-off run fails, and the target fails at the end.

@@ -39,6 +39,10 @@ The limits stand once, in ``scripts/own/limits.toml``.
      - ``design_limits.py``
      - slice utilization, SLVT share, hold-buffer area, chain length
      - 53% (51% to 55%) once routed, 25%, 10%, 600 flops, plan sections Slice outline and Scan
+   * - ``check-inside``
+     - ``tb/ptw_tb_inside.sv`` with the testbench
+     - gates and SRAMs on in an idle block, fills installed by the third victim rule
+     - none, and at least one in the ``victims`` run, plan sections Clocking and Fills and victims
 
 Running the checks
 ------------------
@@ -112,6 +116,30 @@ exits non-zero and prints the expected ``FAIL`` line.
        receive queues two deep and always ready; the testbench's
        ``backpressure`` run then drives them over
      - the RTL assertion ``receive queue overflow``
+   * - ``check-inside-fails``
+     - ``context_gate_open.patch``, ``merge_gate_open.patch`` and
+       ``bank_enable_on.patch``, each applied to a copy of the RTL, hold the
+       context gates, the stage 3 gate and bank 0's chip enable on; and the
+       ``victims`` run with ``+turn_first_offset=5``, which starts the two-fill
+       sweep past the offsets that reach the third victim rule
+     - ``INSIDE FAIL ... idle block`` and ``INSIDE FAIL: the victims run ...``
+
+Inside the RTL
+--------------
+
+Sign-off's bench may not reach inside the design, so what it can't see at the
+ports is watched here. ``check-inside`` runs every run of the testbench in the
+simulator on the RTL, with ``tb/ptw_tb_inside.sv`` bound in. A monitor on each
+``ptw_icg`` fails when the gate's enable or test enable is 1 after the block has
+been idle for 16 cycles (``rst_n`` at 1, ``scan_en`` at 0, no valid on any port
+and nothing outstanding at the channel or the host), except at a free
+outstanding-line entry. A monitor on each SRAM wrapper does the same for the
+chip enable. A counter in each slice's tags counts the fills that find all four
+ways of their set busy and install, and the ``victims`` run fails when the count
+is 0. The check reads internal names of ``ptw_slice_tags``, so a change of those
+names fails its elaboration rather than passing.
+
+It leaves out gates and enables that are on too long while the block is busy.
 
 Scan shift
 ----------

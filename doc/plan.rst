@@ -589,6 +589,63 @@ receive queues for the slices' records, the column registers and the ``wr_*``
 port register. The first synthesis has 108 clock gates in a slice and 137 in
 the top's own logic.
 
+Clock gates and SRAM enables
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every clock gate is open while its level's reset is asserted, so that the
+registers behind it are cleared, and while ``scan_en`` is 1. Otherwise a gate
+opens only in a cycle in which its registers take new values, and an SRAM is
+enabled only for an access whose data is written or used.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - gate or enable
+     - on in a cycle in which
+   * - context walk fields
+     - the context is loaded with a walk
+   * - context step state
+     - the context is loaded, issues a step, has a step in a stage, is woken
+       by a fill or sends its record
+   * - walk queue pin register, entry
+     - ``walk_valid`` is 1, a walk is written into the entry
+   * - stage registers (stages 1 to 4)
+     - a valid step is in the stage or enters it
+   * - leaf half-line register
+     - a leaf step is in stage 3
+   * - write buffer entry
+     - a half line is pushed into it, or it is replaced by a fill or drained
+   * - outstanding-line entry
+     - the entry is free, its read is sent, its fill arrives, a step matches
+       it, or a flush marks it
+   * - read request register
+     - a read is sent
+   * - fill pin register, fill write stage, tag entry
+     - ``fill_valid`` is 1, a fill is in its first or second cycle, a fill
+       installs into the entry
+   * - predictor training and candidate registers
+     - a step is in stage 4 or a training write waits, a prediction or a
+       candidate is present or a flush clears it
+   * - leaf record register
+     - a record is taken
+   * - half-line bank *b* chip enable
+     - an installing fill writes, a leaf write-back or a buffer drain goes to
+       half *b*, or a step in stage 2 reads half *b*
+   * - predictor array chip enable
+     - a step above the leaf level is issued with prefetch on and no training
+       write, or a training write within the 256 GB reach takes the port
+
+A free outstanding-line entry loads the line of a possible allocation in every
+cycle, so its gate stays open while the entry is free. Once the block has been
+idle for 16 cycles (``rst_n`` at 1, ``scan_en`` at 0, no transfer on any port
+and no read or back-invalidate outstanding), every other clock gate of both
+levels is closed and every SRAM is disabled. The project's own check
+``check-inside`` binds monitors to every clock gate and SRAM wrapper in RTL
+runs of the bench and fails on a gate or an enable that is on in that state.
+Sign-off's bench cannot make this check, because it may not reach inside the
+design.
+
 
 Resets
 ------

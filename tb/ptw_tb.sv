@@ -976,6 +976,50 @@ module ptw_tb;
         fail($sformatf("warm batch took %0d cycles, more than %0d", warm_worst, WARM_LIMIT));
       end
     end
+    level_step();
+  endtask
+
+  // Test part: one resident level step, as a lone five-level walk less a lone four-level walk
+  task automatic level_step();
+    longint unsigned deep_root;
+    longint unsigned deep_index;
+    longint unsigned short_root;
+    longint unsigned short_index;
+    int deep_cycles;
+    int short_cycles;
+    deep_root = new_root(0);
+    deep_index = add_page(deep_root, 5);
+    short_root = new_root(0);
+    short_index = add_page(short_root, 4);
+
+    // Warm both trees after the flush that their new lines need
+    add_walk(deep_root, deep_index, 5, tombstone_for(sequence_next, 0));
+    add_walk(short_root, short_index, 4, tombstone_for(sequence_next, 1));
+    run_batch(2, 1);
+    wait_idle(1);
+
+    lone_walk(deep_root, deep_index, 5, deep_cycles);
+    lone_walk(short_root, short_index, 4, short_cycles);
+    $display("cycle %0d: lone warm walks, %0d cycles for five levels and %0d for four", now, deep_cycles,
+             short_cycles);
+    $display("FIGURE level_step_cycles %0d", deep_cycles - short_cycles);
+  endtask
+
+  // Time one walk alone from its argument line to its leaf write, and check that it read no line
+  task automatic lone_walk(longint unsigned root, longint unsigned index, int levels, output int cycles);
+    int id;
+    int reads_before = slice_reads;
+    add_walk(root, index, levels, tombstone_for(sequence_next, 0));
+    issue_batch(1, 0, 0, id);
+    wait_idle(1);
+    cycles = int'(batch_last_write[id] - batch_last_argument[id]);
+    if (batch_last_argument[id] < 0 || batch_last_write[id] < 0) begin
+      fail($sformatf("lone walk of %0d levels not timed: argument line or leaf write not seen", levels));
+    end
+    if (slice_reads != reads_before) begin
+      fail($sformatf("lone walk of %0d levels read %0d lines, so its lines were not resident", levels,
+                     slice_reads - reads_before));
+    end
   endtask
 
   // Test: rst_n alone with reads and back-invalidates outstanding
@@ -2178,6 +2222,8 @@ module ptw_tb;
   task automatic test_victims();
     localparam longint unsigned SET = 9;
     localparam longint unsigned OTHER_SET = 3;
+    localparam int TURN_OFFSETS = 16;
+    int turn_first_offset;
     configure(KERNEL_BASE, 64'd1 << 30, 40, 0);
     invalidate_cycles = 20;
     invalidate_jitter = 5;
@@ -2315,8 +2361,14 @@ module ptw_tb;
 
     // Fill two lines into the full set in consecutive cycles while six walks of three trees step
     // through it in turn. The first fill finds one way that no step holds, and the second finds
-    // the three others held and the first fill installing in the fourth.
-    for (int offset = 0; offset < 8; offset++) begin
+    // the three others held and the first fill installing in the fourth. The argument lines come
+    // in one or two cycles apart, and the fills sweep across the steps of both.
+    if (!$value$plusargs("turn_first_offset=%d", turn_first_offset)) begin
+      turn_first_offset = 0;
+    end
+    for (int round = 0; round < 2 * TURN_OFFSETS; round++) begin
+      int offset = turn_first_offset + round % TURN_OFFSETS;
+      int spacing = 1 + round / TURN_OFFSETS;
       longint unsigned busy_root [3];
       longint unsigned busy_index [3];
       longint unsigned quiet_root;
@@ -2340,8 +2392,8 @@ module ptw_tb;
       end
       run_batch(4, 1);
       wait_idle(0);
-      $display("cycle %0d: two more lines of set %0d released %0d cycles after six walks through 3 trees", now, SET,
-               offset);
+      $display("cycle %0d: two more lines of set %0d released %0d cycles after six walks through 3 trees, %0d apart",
+               now, SET, offset, spacing);
       start = longint'(now);
       for (int c = 0; c < 2; c++) begin
         held_line[cold_line[c]] = 1;
@@ -2351,7 +2403,7 @@ module ptw_tb;
       wait_read(cold_line[0], start, 2000);
       wait_read(cold_line[1], start, 2000);
 
-      // Let the argument lines in one a cycle, so that the walks take the three trees in turn
+      // Let the argument lines in one at a time, so that the walks take the three trees in turn
       first = argument_next >> 6;
       for (int line = 0; line < 3; line++) begin
         held_line[first + line] = 1;
@@ -2368,7 +2420,7 @@ module ptw_tb;
       repeat (30) @(posedge clk);
       for (int line = 0; line < 3; line++) begin
         held_line.delete(first + line);
-        @(posedge clk);
+        repeat (spacing) @(posedge clk);
       end
       repeat (offset) @(posedge clk);
       held_line.delete(cold_line[0]);
@@ -2500,12 +2552,13 @@ module ptw_tb;
     return count;
   endfunction
 
-  // Test part: tracker entries freed out of order and used again. With 24 responses held, the
-  // ninth to twelfth tags and the highest are answered, five more writes take entries that wait
-  // together on bi_req_*, and then records wait on cpl_* for entries on both sides of held ones.
+  // Test part: tracker entries freed out of order and used again. With all 32 entries waiting for
+  // their responses, the ninth to twelfth and the 24th tags are answered, so that the five more
+  // writes must take exactly those entries and wait together on bi_req_*. Records then wait on
+  // cpl_* for entries on both sides of held ones.
   task automatic tracker_holes();
-    longint unsigned roots [29];
-    longint unsigned indexes [29];
+    longint unsigned roots [37];
+    longint unsigned indexes [37];
     int first_tags [$];
     int second_tags [$];
     int records_before;
@@ -2515,19 +2568,19 @@ module ptw_tb;
     configure(KERNEL_BASE, 64'd1 << 30, 40, 0);
     invalidate_cycles = 30;
     invalidate_jitter = 5;
-    for (int walk = 0; walk < 29; walk++) begin
+    for (int walk = 0; walk < 37; walk++) begin
       roots[walk] = new_root(walk % 8);
       indexes[walk] = add_page(roots[walk], 1);
     end
 
-    // Write 24 lines with every response held
+    // Write 32 lines with every response held, which takes every tracker entry
     held_invalidate = '{default: 1};
-    for (int walk = 0; walk < 24; walk++) begin
+    for (int walk = 0; walk < 32; walk++) begin
       add_walk(roots[walk], indexes[walk], 1, tombstone_for(sequence_next, walk));
     end
-    run_batch(24, 0);
+    run_batch(32, 0);
     waited = 0;
-    while (invalidate_log.size() < 24 && waited < 2000) begin
+    while (invalidate_log.size() < 32 && waited < 2000) begin
       @(posedge clk);
       waited++;
     end
@@ -2535,8 +2588,8 @@ module ptw_tb;
       first_tags.push_back(int'(invalidate_log[i].tag));
     end
     first_tags.sort();
-    if (first_tags.size() != 24) begin
-      fail($sformatf("tracker case not reached: %0d back-invalidates for 24 writes", first_tags.size()));
+    if (first_tags.size() != 32) begin
+      fail($sformatf("tracker case not reached: %0d back-invalidates for 32 writes", first_tags.size()));
       held_invalidate = '{default: 0};
       wait_idle(1);
       return;
@@ -2548,7 +2601,7 @@ module ptw_tb;
       held_invalidate[first_tags[i]] = 0;
     end
     held_invalidate[first_tags[23]] = 0;
-    $display("cycle %0d: tags %0d to %0d and %0d answered, the other 19 held", now, first_tags[8], first_tags[11],
+    $display("cycle %0d: tags %0d to %0d and %0d answered, the other 27 held", now, first_tags[8], first_tags[11],
              first_tags[23]);
     waited = 0;
     while (records_seen - records_before < 5 && waited < 1000) begin
@@ -2560,8 +2613,8 @@ module ptw_tb;
     invalidate_stall_percent = 100;
     held_invalidate = '{default: 1};
     writes_before = writes_seen;
-    for (int walk = 24; walk < 29; walk++) begin
-      add_walk(roots[walk], indexes[walk], 1, tombstone_for(sequence_next, walk - 24));
+    for (int walk = 32; walk < 37; walk++) begin
+      add_walk(roots[walk], indexes[walk], 1, tombstone_for(sequence_next, walk - 32));
     end
     run_batch(5, 0);
     waited = 0;
@@ -2572,17 +2625,22 @@ module ptw_tb;
     repeat (10) @(posedge clk);
     invalidate_stall_percent = 0;
     waited = 0;
-    while (invalidate_log.size() < 29 && waited < 200) begin
+    while (invalidate_log.size() < 37 && waited < 200) begin
       @(posedge clk);
       waited++;
     end
     repeat (5) @(posedge clk);
-    for (int i = 24; i < invalidate_log.size(); i++) begin
+    for (int i = 32; i < invalidate_log.size(); i++) begin
       second_tags.push_back(int'(invalidate_log[i].tag));
     end
     $display("cycle %0d: tags of the five writes that waited together:%s", now, tag_list(second_tags));
     if (second_tags.size() != 5) begin
       fail($sformatf("%0d back-invalidates sent for 5 writes", second_tags.size()));
+    end
+    foreach (second_tags[i]) begin
+      if (!(second_tags[i] inside {first_tags[8], first_tags[9], first_tags[10], first_tags[11], first_tags[23]})) begin
+        fail($sformatf("invalidate tag %0d sent while its entry still waited for a response", second_tags[i]));
+      end
     end
     for (int i = 3; i < second_tags.size(); i++) begin
       if (second_tags[i] <= second_tags[i - 1]) begin
@@ -2594,9 +2652,11 @@ module ptw_tb;
     // Hold cpl_ready low and answer the tags above the twelfth, so that their records fill the way out
     completion_stall_percent = 100;
     target = answered_invalidates();
-    for (int i = 13; i < 23; i++) begin
-      held_invalidate[first_tags[i]] = 0;
-      target++;
+    for (int i = 13; i < 32; i++) begin
+      if (i != 23) begin
+        held_invalidate[first_tags[i]] = 0;
+        target++;
+      end
     end
     foreach (second_tags[i]) begin
       if (second_tags[i] > first_tags[12]) begin
