@@ -1,7 +1,7 @@
 Chilwa-PTW integration notes
 ============================
 
-``ptw`` is a hard block of 675.97 x 314.01 um that sits in the strip along one
+``ptw`` is a hard block of 738.61 x 295.65 um that sits in the strip along one
 DDR5-6400 channel controller, with its wide ports on the long north edge facing
 that controller. A CXL memory-expander controller places four instances, one
 per channel. The instances share nothing: each has its own clocks, resets,

@@ -375,7 +375,7 @@ These follow from the design as it stands and are accepted.
 Floorplan
 ---------
 
-The die is 675.97 x 314.01 um (2.2:1). Two rows of four slices face the
+The die is 738.61 x 299.70 um (2.46:1). Two rows of four slices face the
 spine. The north row is mirrored (MX), so every slice has its pins on the edge
 toward the spine.
 
@@ -394,35 +394,52 @@ toward the spine.
 Slice outline
 ~~~~~~~~~~~~~
 
-The slice is 160.38 x 104.76 um. Its width, 2,970 sites, lets four slices,
-three channels of 10 um and the core margins fit within 680 um. Its height
-holds the routed standard cells and the SRAMs at 53% utilization:
+The slice is 176.04 x 96.66 um. Its width sets the die's aspect ratio, since
+a row holds four slices and three channels of 10 um, and the die's height two
+slices and the spine. At the slice's area of about 16,800 um\ :sup:`2`
+and 2.16 um core margins:
 
 ::
 
-    height = (1.2 x cells + 2 x 33.25 x 46.8 + 8.36 x 42.0) / 0.53 / 160.38
+    aspect = (4 x w + 3 x 10 + 2 x 2.16) / (2 x h + 100 + 2 x 2.16),  w x h = 16,800
+    w = 176 um, h = 95.5 um:  aspect = 738.3 / 295.3 = 2.50
+
+The width is 3,260 sites (176.04 um). The height holds the routed standard
+cells and the SRAMs at 53% utilization:
+
+::
+
+    height = (1.2 x cells + 2 x 33.25 x 46.8 + 8.36 x 42.0) / 0.53 / 176.04
 
 The flow takes the cell area from the synthesized netlist and counts each flop
-at the size of the scan flop that replaces it, which gives 4,506 um\ :sup:`2`.
-Repair, the clock tree and hold buffers add about a fifth: the slice's first
-routed layout, sized without that allowance, held 5,428 um\ :sup:`2` of cells
-and came out at 59.3%. The height is rounded up to a whole number of row
-pairs. The outline of 16,801 um\ :sup:`2` holds 8,869 um\ :sup:`2` of cells
-and SRAMs when routed (52.8%), of which the SRAMs take 3,463 um\ :sup:`2`.
-At placement, before the tree and hold repair, it is about 51% full.
+at the size of the scan flop that replaces it, which gives 4,592 um\ :sup:`2`
+with the four-cycle level loop. Repair, the clock tree and hold buffers add
+about a fifth, so the formula gives 96.18 um, rounded up to 179 row pairs
+(96.66 um). The outline of 17,016 um\ :sup:`2` is below the slice's die area
+goal of 17,200 um\ :sup:`2`. It is 44% full at the floorplan, before scan,
+repair, the tree and hold buffers.
 
 The long edge faces the spine to give room to the pins. The height takes the
-46.8 um SRAM strip on the far edge with 58.0 um left for the logic toward the
+46.8 um SRAM strip on the far edge with 49.9 um left for the logic toward the
 spine. The two half-line banks sit in the far corners, bank 0 mirrored so that
 both pin edges face the slice's centre, with the predictor between them on the
 far edge. The fill registers and the leaf and request queues run along the
 spine edge, and the contexts, tags and outstanding-line entries fill the
 middle.
 
+Hold fixes gather beside the level-step loop, so the placer spreads the cells
+over the core at a target density of 0.50 rather than packing them toward the
+middle. The squares of 8 um that hold the registers of the walker contexts and
+of the four stages are found by their instance names. In the first layout of
+this outline, with the five-cycle loop (commit 93c4674), they were 49% full at the median and 54% at the 90th percentile when placed, against
+61% and 66% at the earlier target of 0.62, and 54% and 60% when routed.
+The placer keeps no padding or density cap per cell, so the target applies to
+the whole core.
+
 The slice has 1,005 pins: 517 on ``fill_*``, 182 on ``walk_*``, 122 on
 ``leaf_*``, 109 on ``cfg_*``, 41 on ``rdreq_*``, 30 on ``scan_in`` and
 ``scan_out``, and the clock, the reset, ``scan_en`` and ``test_mode``. Along
-the 160.38 um spine edge that is 6.3 pins per um, against about 14 pin
+the 176.04 um spine edge that is 5.7 pins per um, against about 14 pin
 positions per um at the 72 nm pin pitch.
 
 Spine height
@@ -440,24 +457,69 @@ LEF (M4 48 nm, M6 64 nm):
     1 / 0.048 + 1 / 0.064 = 20.8 + 15.6 = 36.4 tracks per um
 
 At half of these tracks, the spine carries 18.2 wires per um of height, so the
-1,420 wires need 78 um, which gave a first spine of 80 um. The height follows
-from these wires and not from the top's cell area, so it was kept when the top
-came out 2.7 times its planned size. Global routing then wanted up to 120% of
-the horizontal tracks beside the third column's slices, and the spine was made
-100 um high.
+1,420 wires need 78 um. The wider slices do not change this cut. The spine's
+height is set from global routing of the placed top with the slices of
+176.04 um, where the hot spot is local: the band below the third column's north
+slice, where that slice's pins and the ``bank_state`` pins fan out into the
+spine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 22
+
+   * - spine
+     - RTL and slice height
+     - edges over the reserve
+   * - 90 um
+     - five-cycle loop (commit 93c4674), 95.58 um
+     - 488
+   * - 100 um
+     - five-cycle loop (commit 93c4674), 95.58 um
+     - 318
+   * - 100 um
+     - four-cycle loop, 96.66 um
+     - 354
+   * - 102 um
+     - four-cycle loop, 96.66 um
+     - 214
+
+No height overflows the tracks themselves, and every edge over the reserve
+still has free tracks. The router's allowance is 320 edges, so with the
+four-cycle loop's taller slices the spine is 102 um high. The map in
+``doc/images/ptw_congestion.png`` (102 um) and
+``doc/images/ptw_congestion_spine100.png`` (100 um) mark each gcell edge over
+the reserve, yellow for one track, orange for two and red for more. Nearly all
+lie in the band under the third column's north slice. The maps are drawn by
+``scripts/congestion_map.py`` from the global router's congestion report and
+the top's DEF:
+
+::
+
+    scripts/congestion_map.py --def build/ptw/grt.def --lef build/ptw_slice/views/ptw_slice.lef \
+        --report build/ptw/grt_congestion.rpt --out doc/images/ptw_congestion.png
+
+The spine has room for the hold fixes of the bank pick too. The top's cells
+are placed at a target density of 0.35, and the squares of 10 um that hold the
+bank scheduler's registers are 33% full at the median (37% at the 90th
+percentile) when placed and 42% (52%) when routed.
 
 Die outline
 ~~~~~~~~~~~
 
-The slices stand on whole sites (0.054 um), so their pitch of 160.38 + 10 um is
-rounded up to 170.42 um, which leaves channels of 10.04 um (at most 12 um
-allowed). A core margin of 2.16 um surrounds the core.
+The slices stand on whole sites (0.054 um), so their pitch of 176.04 + 10 um is
+rounded up to 186.08 um (3,446 sites), which leaves channels of 10.04 um (at
+most 12 um allowed). A core margin of 2.16 um surrounds the core.
 
 ::
 
-    width       = 3 x 170.42 + 160.38 + 2 x 2.16 = 675.97 um
-    core height = 2 x 104.76 + 100 = 309.52 um, rounded up to 1,147 rows = 309.69 um
-    height      = 309.69 + 2 x 2.16 = 314.01 um
+    width       = 3 x 186.084 + 176.04 + 2 x 2.16 = 738.61 um
+    core height = 2 x 96.66 + 102 = 295.32 um, rounded up to 1,094 rows = 295.38 um
+    height      = 295.38 + 2 x 2.16 = 299.70 um
+
+The die is 221,362 um\ :sup:`2` (at most 222,000 allowed) and 2.465:1
+(2.4 to 2.6 allowed). The area goal leaves little room: a spine of 104 um
+would make the die 222,957 um\ :sup:`2`, and so would a slice two row pairs
+taller.
 
 Pins
 ~~~~
@@ -465,13 +527,13 @@ Pins
 The north edge holds 1,966 pins in the channel controller's order, and every
 group sits above the unit that it serves. ``clk`` enters on the die's centre
 line, so the 1,133 pins of ``rddata_*`` and ``wr_*`` share the west half at
-0.30 um each, which is 4.7 M7 tracks per pin. The north pins reach the spine on
-M7 straight down over the north row, about 160 um from the pin to the spine's
-centre line.
+0.317 um each, which is 5.0 M7 tracks per pin, and the east groups stand
+0.417 um apart. The north pins reach the spine on M7 straight down over the
+north row, about 148 um from the pin to the spine's centre line.
 
 The west edge holds the register port, ``reg_clk``, ``reg_rst_n``, ``scan_en``,
 ``test_mode`` and two pins per scan chain, within the spine's height. With 154
-chains that is 87 + 2 x 154 = 395 pins in 100 um, one per 0.25 um.
+chains that is 87 + 2 x 154 = 395 pins in 102 um, one per 0.26 um.
 
 
 Port budgets
