@@ -10,9 +10,10 @@ LEVELS := ptw_slice ptw
 include tools/tools.mk
 include flow/flow.mk
 include tools/checks.mk
+include eco/eco.mk
 include model/model.mk
 
-.PHONY: help ci check-lock check-bench check-early signoff
+.PHONY: help ci check-lock check-bench check-early check-eco-configs signoff
 
 help:
 	@echo "make ci          checks that run on every landing"
@@ -20,7 +21,7 @@ help:
 	@echo "make signoff     every level from RTL to GDS, then the sign-off runs"
 
 # Landing checks
-ci: check-lock check-bench ci-flow ci-equivalence ci-floorplan-check ci-floorplan-check-fails check-early ci-own
+ci: check-lock check-bench ci-flow ci-equivalence ci-floorplan-check ci-floorplan-check-fails check-early ci-own check-eco-configs
 
 check-lock:
 	signoff lock
@@ -33,6 +34,11 @@ check-bench:
 check-early: ci-flow
 	signoff run signoff/ptw_slice.toml --early $(SLICE_EARLY_DEF)
 	signoff run signoff/ptw.toml --early $(TOP_EARLY_NETLIST)
+
+# The production revision's configurations, its limits copies and the revision-pair check's bad input
+check-eco-configs: check-eco-limits check-eco-limits-fails check-eco-compare-fails
+	signoff run signoff/ptw_slice_eco.toml --only lock,design
+	signoff run signoff/ptw_eco.toml --only lock,design
 
 # The project's own checks that need no layout, and their bad inputs
 ci-own: check-reset-x check-reset-x-fails check-scan-fails check-limits-fails check-queue-overflow-fails \

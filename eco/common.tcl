@@ -1,0 +1,355 @@
+# Production ECO steps shared by both masters
+
+source $flow_root/flow/common/libraries.tcl
+set eco_margins $flow_root/eco/production_margins.sdc
+
+# Largest move of any cell, legalization of added cells included, in um
+set eco_max_move 5.0
+
+# Share of a transition or load limit that the repair keeps free, in percent
+set eco_limit_margin 5
+
+# Output port transition above which the top spaces the port's wire, in ps: the limit over 1.52
+set eco_port_wire_slew [expr {110.0 / 1.52}]
+
+# Hold uncertainty of the production margins, in ps, as the margins' SDC sets it
+set eco_hold_uncertainty 10.0
+
+# Hold buffers that one repair may add, as a share of the level's cells in percent
+# The ECO may change at most 4% of the instances of each master, and resizes count too.
+set eco_max_buffer_percent 3
+
+# Hold slack that the repair aims for beyond the worst flat context, in ps
+# The flow's extraction and sign-off's agree within a few ps on these layouts. A trial may set ECO_HOLD_MARGIN.
+set eco_hold_margin 2.0
+if {[info exists ::env(ECO_HOLD_MARGIN)]} {
+    set eco_hold_margin $::env(ECO_HOLD_MARGIN)
+}
+
+# Read the database, its constraints with the production margins, and its parasitics
+proc eco_read {layout} {
+    global flow_root sdc_file eco_margins build
+    if {[file extension $layout] eq ".def"} {
+        read_def $layout
+
+        # Join the supply pins again, since a DEF carries no global connections
+        add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+        add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+    } else {
+        read_db $layout
+    }
+    set ::clock_tree_built 1
+    uplevel #0 [list source $flow_root/flow/common/constraints.tcl]
+    read_sdc $eco_margins
+    uplevel #0 [list source $flow_root/flow/common/rc.tcl]
+    set_dont_use $::dont_use_cells
+    set_propagated_clock [all_clocks]
+    set_routing_layers -signal $::min_layer-$::max_layer -clock M4-$::max_layer
+    foreach {layers adjustment} $::routing_adjustments {
+        set_global_routing_layer_adjustment $layers $adjustment
+    }
+}
+
+# Pins over their transition limit with the test controls free
+# Sign-off holds the scan enable net to the limit in every mode, though the mode's case analysis makes it a constant.
+proc eco_slew_violations {} {
+    global build
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    set count [sta::max_slew_violation_count]
+    report_check_types -max_slew -max_capacitance -violators -digits 1 > $build/eco_limits.rpt
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+    return $count
+}
+
+# Extract the routed layout and time it at every corner
+proc eco_time {name} {
+    global build corners platform_dir
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $build/eco_$name.spef
+    foreach scene $corners {
+        read_spef -corner $scene $build/eco_$name.spef
+    }
+    set figures [list [worst_slack -max] [worst_slack -min] [eco_slew_violations]]
+    puts [format "eco: %s setup %.1f ps, hold %.1f ps, %d pins over their transition limit" $name {*}$figures]
+    foreach scene $corners {
+        puts [format "eco: %s %s setup %.1f ps, hold %.1f ps" $name $scene [worst_slack -max -scene $scene] \
+            [worst_slack -min -scene $scene]]
+    }
+    return $figures
+}
+
+# Record each cell's place, orientation, master and placement status
+proc eco_cells {} {
+    set cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set cells [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName] \
+            [$inst getPlacementStatus]]
+    }
+    return $cells
+}
+
+# Record each signal net's pins
+proc eco_net_pins {} {
+    set pins {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        set names {}
+        foreach iterm [$net getITerms] {
+            lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        }
+        dict set pins [$net getName] [lsort $names]
+    }
+    return $pins
+}
+
+# Keep the clock tree as built
+# Every clock net and every cell that drives one is left alone by the repairs.
+proc eco_keep_clock_tree {} {
+    set nets {}
+    set cells {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        lappend nets [$net getName]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                lappend cells [[$iterm getInst] getName]
+            }
+        }
+    }
+    foreach name $nets {
+        set_dont_touch [get_nets $name]
+    }
+    foreach name [lsort -unique $cells] {
+        set_dont_touch [get_cells $name]
+    }
+    puts "eco: clock tree kept, [llength $nets] nets and [llength [lsort -unique $cells]] driving cells"
+}
+
+# Lock every cell that the step left as it was, legalize the others, and unlock
+# The cells that the step added or changed are the only ones that move, and the largest move is recorded.
+proc eco_legalize {before} {
+    global eco_max_move
+    set block [ord::get_db_block]
+    set locked {}
+    set changed {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [lindex [dict get $before $name] 3] eq [[$inst getMaster] getName]} {
+            if {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
+        } else {
+            dict set changed $name [$inst getLocation]
+        }
+    }
+    detailed_placement -max_displacement [expr {int($eco_max_move)}]
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    set units [$block getDbUnitsPerMicron]
+    set largest 0.0
+    set worst ""
+    dict for {name place} $changed {
+        lassign $place x y
+        lassign [[$block findInst $name] getLocation] x1 y1
+        set move [expr {hypot($x1 - $x, $y1 - $y) / double($units)}]
+        if {$move > $largest} {
+            set largest $move
+            set worst $name
+        }
+    }
+    puts [format "eco: legalized %d added or changed cells with %d others locked, largest move %.2f um (%s)" \
+        [dict size $changed] [llength $locked] $largest $worst]
+    return $changed
+}
+
+# Route again every net whose pins changed or whose cells moved
+proc eco_route {pins_before cells_before} {
+    global build min_layer max_layer
+    set block [ord::get_db_block]
+    set moved {}
+    dict for {name place} [eco_cells] {
+        if {![dict exists $cells_before $name] || [lrange [dict get $cells_before $name] 0 3] ne [lrange $place 0 3]} {
+            dict set moved $name 1
+        }
+    }
+    set rerouted 0
+    dict for {name pins} [eco_net_pins] {
+        set touched [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins}]
+        foreach pin $pins {
+            if {[dict exists $moved [string range $pin 0 [expr {[string last / $pin] - 1}]]]} {
+                set touched 1
+            }
+        }
+        set net [$block findNet $name]
+        if {$touched && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr rerouted
+        }
+    }
+    puts "eco: [dict size $moved] cells added, moved or resized, $rerouted nets to route again"
+    global_route -end_incremental
+    detailed_route -output_drc $build/eco_drc.rpt -bottom_routing_layer $min_layer -top_routing_layer $max_layer \
+        -verbose 1
+    global_connect
+}
+
+# Append this step's changes to the change list
+# Each line gives the cell, the kind of change, the masters before and after, the place before and after in um,
+# and for an added cell the place where the repair put it before legalization.
+proc eco_record_changes {step before inserted path} {
+    set block [ord::get_db_block]
+    set units [expr {double([$block getDbUnitsPerMicron])}]
+    set stream [open $path a]
+    set counts {added 0 resized 0 vt_swapped 0 moved 0}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set master [[$inst getMaster] getName]
+        lassign [$inst getLocation] x y
+        if {[string match FILLER* $master]} continue
+        if {![dict exists $before $name]} {
+            set kind added
+            set from -
+            set old_place "- -"
+            lassign [dict get $inserted $name] x0 y0
+            set inserted_at [format "%.3f %.3f" [expr {$x0 / $units}] [expr {$y0 / $units}]]
+        } else {
+            lassign [dict get $before $name] x0 y0 - from
+            set inserted_at "- -"
+            set old_place [format "%.3f %.3f" [expr {$x0 / $units}] [expr {$y0 / $units}]]
+            if {$from ne $master} {
+                set kind [expr {[eco_function $from] eq [eco_function $master] ? "vt_swapped" : "resized"}]
+            } elseif {$x0 != $x || $y0 != $y} {
+                set kind moved
+            } else {
+                continue
+            }
+        }
+        dict incr counts $kind
+        set new_place [format "%.3f %.3f" [expr {$x / $units}] [expr {$y / $units}]]
+        puts $stream [join [list $step $name $kind $from $master {*}$old_place {*}$new_place {*}$inserted_at] \t]
+    }
+    close $stream
+    puts "eco: $step changes: [join [lmap {kind count} $counts {format "%s %d" $kind $count}] {, }]"
+}
+
+# A cell's function and size without its threshold flavour
+proc eco_function {master} {
+    regsub {_ASAP7_75t_(R|L|SL)$} $master {} base
+    return $base
+}
+
+# Worst flat hold slack of each endpoint of a scope over every context file
+# Returns a dict of endpoint name to {slack instance mode corner}.
+proc eco_flat_hold {files scope_match} {
+    set worst {}
+    foreach path $files {
+        set context [file tail [file dirname $path]]
+        set stream [open $path]
+        while {[gets $stream line] >= 0} {
+            lassign [split $line \t] kind scope name slack
+            if {$kind ne "hold" || ![string match $scope_match $scope]} continue
+            if {![dict exists $worst $name] || $slack < [lindex [dict get $worst $name] 0]} {
+                dict set worst $name [list $slack $scope $context]
+            }
+        }
+        close $stream
+    }
+    return $worst
+}
+
+# Hold slack that a flat context loses against this session, by register clock pin
+# Read on the start layout, where the flat contexts were timed. Endpoints that this session reads worse than flat,
+# and ports, keep the mode's uncertainty.
+proc eco_context_differences {worst} {
+    set by_clock_pin {}
+    set largest 0.0
+    set worse 0
+    set unregistered 0
+    dict for {name context} $worst {
+        set pin [get_pins -quiet $name]
+        if {![llength $pin]} {
+            if {[llength [get_ports -quiet $name]]} {
+                incr unregistered
+                continue
+            }
+            error "eco: flat endpoint $name is not in this level"
+        }
+        set here [get_property $pin slack_min]
+        if {$here eq "" || $here eq "INF"} continue
+        set difference [expr {$here - [lindex $context 0]}]
+        if {$difference <= 0} continue
+        incr worse
+        set cell [get_full_name [get_cells -of_objects $pin]]
+        set clock_pin {}
+        foreach clock_name {CLK clk} {
+            lappend clock_pin {*}[get_pins -quiet $cell/$clock_name]
+        }
+        if {[llength $clock_pin] != 1} {
+            incr unregistered
+            continue
+        }
+        set key [get_full_name $clock_pin]
+        if {![dict exists $by_clock_pin $key] || [dict get $by_clock_pin $key] < $difference} {
+            dict set by_clock_pin $key $difference
+        }
+        set largest [expr {max($largest, $difference)}]
+    }
+    puts [format "eco: %d of %d flat endpoints read worse in context than here, on %d register clock pins, by up to\
+        %.1f ps; %d ports or pins without a register clock left at the mode's uncertainty" \
+        $worse [dict size $worst] [dict size $by_clock_pin] $largest $unregistered]
+    return $by_clock_pin
+}
+
+# Give each of those register clock pins the difference on top of the hold uncertainty
+# This session's slack there then equals the worst flat context's, less what later steps took.
+proc eco_apply_contexts {by_clock_pin base} {
+    dict for {key difference} $by_clock_pin {
+        set_clock_uncertainty -hold [expr {$base + $difference}] [get_pins $key]
+    }
+}
+
+# Worst setup and hold slack at the registers of one group, and their worst paths
+proc eco_report_group {step label patterns} {
+    global build
+    set pins {}
+    foreach pin [all_registers -data_pins] {
+        set name [get_full_name $pin]
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                lappend pins $pin
+                break
+            }
+        }
+    }
+    if {![llength $pins]} {
+        error "eco: no registers of the $label match $patterns"
+    }
+    set file_name $build/eco_[string map {" " _} $label]_$step.rpt
+    report_checks -to $pins -path_delay min -group_path_count 5 -digits 1 > $file_name
+    report_checks -to $pins -path_delay max -group_path_count 5 -digits 1 >> $file_name
+    set setup [get_property [lindex [find_timing_paths -to $pins -path_delay max] 0] slack]
+    set hold [get_property [lindex [find_timing_paths -to $pins -path_delay min] 0] slack]
+    puts [format "eco: %s, %s: %d register inputs, setup %.1f ps, hold %.1f ps (paths in %s)" \
+        $step $label [llength $pins] $setup $hold $file_name]
+}
+
+# Fill the rows, write the production layout and time it
+proc eco_finish {} {
+    global build design tap_cell fill_cells
+    filler_placement $fill_cells
+    global_connect
+    check_placement -verbose
+    check_supplies
+    write_db $build/final/$design.odb
+    write_def $build/final/$design.def
+    write_verilog -remove_cells [concat [list $tap_cell] $fill_cells] $build/final/$design.v
+    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+    write_spef $build/final/$design.spef
+    foreach scene $::corners {
+        read_spef -corner $scene $build/final/$design.spef
+    }
+    set figures [list [worst_slack -max] [worst_slack -min] [eco_slew_violations]]
+    puts [format "eco: final setup %.1f ps, hold %.1f ps, %d pins over their transition limit" {*}$figures]
+}
