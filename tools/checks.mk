@@ -143,8 +143,8 @@ check-inside:
 	done; \
 	exit $$status
 
-# Copies of the RTL with a gate or an SRAM enable held on, and a victims sweep that starts past the offsets
-# that reach the third rule
+# Copies of the RTL with a gate or an SRAM enable held on, a victims sweep that starts past the offsets
+# that reach the third rule, and a write-buffer sweep that starts past the offset that supersedes an entry
 INSIDE_CASES = context_gate_open merge_gate_open bank_enable_on
 
 check-inside-fails:
@@ -162,6 +162,10 @@ check-inside-fails:
 	grep '^inside:\|^INSIDE FAIL' $(INSIDE_WORK)/fails/victims.log
 	grep -q '^INSIDE FAIL: the victims run' $(INSIDE_WORK)/fails/victims.log || { echo "the check passed a bad input: victims"; exit 1; }
 	echo "failed as it must: victims from offset 5"
+	$(call inside_run,.,+test=writeback +superseded_first_offset=13,$(INSIDE_WORK)/fails/writeback.log)
+	grep '^inside:\|^INSIDE FAIL' $(INSIDE_WORK)/fails/writeback.log
+	grep -q "^INSIDE FAIL: the writeback run's sweep" $(INSIDE_WORK)/fails/writeback.log || { echo "the check passed a bad input: writeback"; exit 1; }
+	echo "failed as it must: writeback sweep from offset 13"
 
 # Flat timing across the hierarchy on sign-off's extraction
 check-flat-timing:
