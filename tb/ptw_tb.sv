@@ -19,6 +19,13 @@ module ptw_tb;
   // Cycles from the last argument line to the last leaf write of a warm batch
   localparam int WARM_LIMIT = 48;
 
+  // Fill release offsets of the superseded write-back sweep, in each bank
+  localparam int SUPERSEDED_OFFSETS = 8;
+
+  // Set when the first part of a run has ended, and the slice that the prefetch run used
+  bit second_part = 0;
+  int prefetch_slice = 0;
+
   // Ports of the block
   logic clk = 0;
   logic reg_clk = 0;
@@ -1881,6 +1888,145 @@ module ptw_tb;
       fail($sformatf("all entries in use: slice read lines%s, expected %h, %h, %h and six demand lines once each",
                      line_list(slice_read_lines), predicted, far_predicted, third_predicted));
     end
+    prefetch_slice = slice;
+  endtask
+
+  // Issue a batch with its argument lines held back, then let them in one at a time in order, so that
+  // walk k of an idle slice takes context k
+  task automatic issue_in_order(int walks, output int id);
+    int lines = (walks + 1) / 2;
+    longint unsigned first = argument_next >> 6;
+    int waited = 0;
+    for (int line = 0; line < lines; line++) begin
+      held_line[first + line] = 1;
+    end
+    issue_batch(walks, 0, 0, id);
+    while (batch_fetched[id] != (16'hFFFF >> (16 - lines)) && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    repeat (30) @(posedge clk);
+    for (int line = 0; line < lines; line++) begin
+      held_line.delete(first + line);
+      repeat (2) @(posedge clk);
+    end
+  endtask
+
+  // Test part: each context trains a child's prediction and another context uses it. Six three-level
+  // trees have roots above 256 GB and children below, so that every child step must take its own node's
+  // index and line bits [33:32]. Child 0's pointer has bit 23 set, and child 1's index differs from
+  // child 0's in bit 1 alone. Walk k trains tree k in context k, and probe walk k uses tree k + 1.
+  task automatic context_predictions(int slice);
+    localparam longint unsigned SET = 5;
+    longint unsigned roots [6];
+    longint unsigned children [6];
+    longint unsigned leaves [6];
+    longint unsigned train_index [6];
+    longint unsigned probe_index [6];
+    longint unsigned predicted [6];
+    longint unsigned evict_root [12];
+    longint unsigned evict_index [12];
+    longint unsigned next_child;
+    int indexes [6];
+    int id;
+
+    // Children: 0 with bit 23 set, 1 at child 0's index with bit 1 inverted, then four more of their own
+    next_child = TREE_REGION + 64'h880_0000;
+    for (int t = 0; t < 6; t++) begin
+      bit found = 0;
+      if (t == 1) begin
+        next_child = TREE_REGION + 64'h900_0000;
+      end else if (t == 2) begin
+        next_child = TREE_REGION + 64'hA00_0000;
+      end
+      while (!found) begin
+        int child_index = predictor_index(next_child >> 6, 1);
+        found = t != 1 || child_index == (indexes[0] ^ 2);
+        for (int other = 0; other < t; other++) begin
+          found &= child_index != indexes[other];
+        end
+        if (found) begin
+          children[t] = next_child;
+          indexes[t] = child_index;
+        end
+        next_child += 64;
+      end
+      next_child += 64'h1000;
+    end
+
+    // Roots above 256 GB in the slice, and leaves whose slot lines share one set
+    tree_next = 64'h40_0040_0000;
+    for (int t = 0; t < 6; t++) begin
+      int child_digit;
+      do begin
+        roots[t] = new_root(slice);
+      end while (cache_set(slot_address(roots[t], 21) >> 6) == SET);
+      child_digit = 0;
+      while (cache_set(slot_address(children[t], child_digit) >> 6) == SET ||
+             slot_address(children[t], child_digit) >> 6 != slot_address(children[t], child_digit + 1) >> 6) begin
+        child_digit++;
+      end
+      train_index[t] = (64'd21 << 12) | (longint'(child_digit) << 6);
+      probe_index[t] = (64'd21 << 12) | (longint'(child_digit + 1) << 6);
+      fill_node(children[t], roots[t], 1, 0);
+      own_lines(children[t], slice[2:0]);
+      host_write(slot_address(roots[t], 21), (children[t] + config_base) | 2);
+      host_write(slot_address(children[t], child_digit + 1), 0);
+    end
+    tree_next = TREE_REGION + 64'hB00_0000;
+    for (int t = 0; t < 6; t++) begin
+      int leaf_digit = -1;
+      while (leaf_digit < 0) begin
+        leaves[t] = allocate(node_stride);
+        for (int digit = 0; digit < 64 && leaf_digit < 0; digit++) begin
+          if (cache_set(slot_address(leaves[t], digit) >> 6) == SET) begin
+            leaf_digit = digit;
+          end
+        end
+      end
+      fill_node(leaves[t], children[t], 0, 1);
+      own_lines(leaves[t], slice[2:0]);
+      host_write(slot_address(leaves[t], leaf_digit), new_page());
+      host_write(slot_address(children[t], (train_index[t] >> 6) & 63), (leaves[t] + config_base) | 2);
+      train_index[t] |= longint'(leaf_digit);
+      predicted[t] = slot_address(leaves[t], leaf_digit) >> 6;
+    end
+    tree_next = TREE_REGION + 64'hC00_0000;
+    for (int i = 0; i < 12; i++) begin
+      evict_root[i] = set_leaf_tree(slice, SET, evict_index[i]);
+    end
+    if (((children[0] >> 23) & 1) != 1 || ((children[1] >> 23) & 1) != 0 || indexes[1] != (indexes[0] ^ 2)) begin
+      fail("bench: context prediction trees not built as intended");
+    end
+    $display("cycle %0d: context predictions in slice %0d, child indexes %0d %0d %0d %0d %0d %0d", now, slice,
+             indexes[0], indexes[1], indexes[2], indexes[3], indexes[4], indexes[5]);
+
+    // Train each child in its own context, then push the predicted lines out of the cache
+    for (int t = 0; t < 6; t++) begin
+      add_walk(roots[t], train_index[t], 3, tombstone_for(sequence_next, t));
+    end
+    issue_in_order(6, id);
+    wait_idle(1);
+    for (int i = 0; i < 12; i++) begin
+      add_walk(evict_root[i], evict_index[i], 1, tombstone_for(sequence_next, i));
+    end
+    run_batch(12, 0);
+    wait_idle(1);
+
+    // Probe every child from the next context, ending at its empty slot
+    slice_read_lines.delete();
+    for (int t = 0; t < 6; t++) begin
+      add_walk(roots[(t + 1) % 6], probe_index[(t + 1) % 6], 3, tombstone_for(sequence_next, t));
+    end
+    issue_in_order(6, id);
+    wait_idle(1);
+    $display("cycle %0d: slice reads:%s", now, line_list(slice_read_lines));
+    for (int t = 0; t < 6; t++) begin
+      if (line_count(slice_read_lines, predicted[t]) != 1) begin
+        fail($sformatf("child %0d trained in context %0d, probed in context %0d: line %h read %0d times, expected one prefetch",
+                       t, t, (t + 5) % 6, predicted[t], line_count(slice_read_lines, predicted[t])));
+      end
+    end
   endtask
 
   // Refill set 0 of the prefetch test's slice
@@ -2119,7 +2265,72 @@ module ptw_tb;
       end
     end
 
-    write_waits();
+  endtask
+
+  // Test part: leaf steps A and B on one half line in consecutive cycles, with one fill swept across their
+  // write-backs. A fill in A's write-back cycle alone sends A's merge to the write buffer and lets B, which
+  // holds both tombstones, write straight to the bank. A's entry must not drain over it afterwards.
+  task automatic superseded_writes();
+    int first_offset;
+    if (!$value$plusargs("superseded_first_offset=%d", first_offset)) begin
+      first_offset = 5;
+    end
+    superseded_sweep = 1;
+    for (int round = 0; round < 2 * SUPERSEDED_OFFSETS; round++) begin
+      bit upper = round >= SUPERSEDED_OFFSETS;
+      int offset = first_offset + round % SUPERSEDED_OFFSETS;
+      longint unsigned pair_root;
+      longint unsigned pair_leaf;
+      longint unsigned pair_index;
+      longint unsigned cold_root;
+      longint unsigned cold_index;
+      longint unsigned cold_line;
+      longint start;
+      int digit;
+      int id;
+
+      // Build the pair's tree and a one-level tree for the fill, both in slice 0
+      pair_root = new_root(0);
+      pair_index = add_page(pair_root, 2);
+      pair_leaf = node_at(pair_root, pair_index, 2, 1);
+      digit = half_digit(pair_leaf, 0, upper);
+      host_write(slot_address(pair_leaf, digit), new_page());
+      host_write(slot_address(pair_leaf, digit + 1), new_page());
+      pair_index = (pair_index & ~64'h3F) | longint'(digit);
+      cold_root = new_root(0);
+      cold_index = add_page(cold_root, 1);
+      cold_line = slot_address(cold_root, cold_index) >> 6;
+
+      // Warm the pair's lines in an empty cache
+      add_walk(pair_root, pair_index, 2, tombstone_for(sequence_next, 0));
+      add_walk(pair_root, pair_index + 1, 2, tombstone_for(sequence_next, 1));
+      run_batch(2, 1);
+      wait_idle(0);
+
+      // Start the fill's walk and hold its line
+      $display("cycle %0d: superseded write-back in bank %0d, fill released %0d cycles after the pair's arguments",
+               now, upper, offset);
+      held_line[cold_line] = 1;
+      start = longint'(now);
+      add_walk(cold_root, cold_index, 1, tombstone_for(sequence_next, 0));
+      run_batch(1, 0);
+      wait_read(cold_line, start, 2000);
+
+      // Zero both slots, with the fill released among their write-backs
+      add_walk(pair_root, pair_index, 2, 0);
+      add_walk(pair_root, pair_index + 1, 2, 0);
+      issue_together(2, 0, id);
+      repeat (offset) @(posedge clk);
+      held_line.delete(cold_line);
+      wait_idle(0);
+
+      // Walk both slots again from the cached line, where both zeros must be seen
+      add_walk(pair_root, pair_index, 2, tombstone_for(sequence_next, 0));
+      add_walk(pair_root, pair_index + 1, 2, tombstone_for(sequence_next, 1));
+      run_batch(2, 0);
+      wait_idle(0);
+    end
+    superseded_sweep = 0;
   endtask
 
   // Test part: a leaf write waits on wr_* while its line is replaced in the cache and needed again
@@ -2426,6 +2637,81 @@ module ptw_tb;
       held_line.delete(cold_line[0]);
       held_line.delete(cold_line[1]);
       wait_idle(0);
+    end
+  endtask
+
+  // Test part: four lines of one set with tag bit 24 (line bit 28) set fill its four ways and stay cached,
+  // then four lines that differ from them in that bit alone are read and walked as lines of their own
+  task automatic high_tags();
+    localparam longint unsigned SET = 12;
+    localparam longint unsigned HIGH = 64'h4_0000_0000;
+    longint unsigned high_root [4];
+    longint unsigned low_root [4];
+    longint unsigned index [4];
+    longint unsigned high_line [4];
+    longint unsigned node;
+
+    // Two-level trees of slice 0 whose leaf nodes differ in device address bit 34 alone
+    node = HIGH + 64'h100_0000;
+    for (int t = 0; t < 4; t++) begin
+      int digit = -1;
+      while (digit < 0) begin
+        node += 64'h1000;
+        for (int d = 0; d < 64 && digit < 0; d++) begin
+          if (cache_set(slot_address(node, d) >> 6) == SET) begin
+            digit = d;
+          end
+        end
+      end
+      for (int copy = 0; copy < 2; copy++) begin
+        longint unsigned leaf = copy == 0 ? node : node - HIGH;
+        longint unsigned root;
+        do begin
+          root = new_root(0);
+        end while (cache_set(slot_address(root, 21) >> 6) == SET);
+        fill_node(leaf, root, 0, 1);
+        own_lines(leaf, 0);
+        host_write(slot_address(root, 21), (leaf + config_base) | 2);
+        host_write(slot_address(leaf, digit), copy == 0 ? 64'd0 : new_page());
+        if (copy == 0) begin
+          high_root[t] = root;
+        end else begin
+          low_root[t] = root;
+        end
+      end
+      index[t] = (64'd21 << 6) | longint'(digit);
+      high_line[t] = slot_address(node, digit) >> 6;
+    end
+    $display("cycle %0d: set %0d of slice 0 filled with lines %h %h %h %h, whose tag bit 24 is set", now, SET,
+             high_line[0], high_line[1], high_line[2], high_line[3]);
+
+    // Fill the set, then walk its lines again without a read
+    for (int t = 0; t < 4; t++) begin
+      add_walk(high_root[t], index[t], 2, tombstone_for(sequence_next, t));
+    end
+    run_batch(4, 1);
+    wait_idle(0);
+    slice_read_lines.delete();
+    for (int t = 0; t < 4; t++) begin
+      add_walk(high_root[t], index[t], 2, tombstone_for(sequence_next, t));
+    end
+    run_batch(4, 0);
+    wait_idle(0);
+    if (slice_read_lines.size() != 0) begin
+      fail($sformatf("set %0d holding four lines with tag bit 24 set: walks over them read%s", SET,
+                     line_list(slice_read_lines)));
+    end
+
+    // Walk the lines that differ in that bit alone, each of which must be read and end DONE
+    for (int t = 0; t < 4; t++) begin
+      slice_read_lines.delete();
+      add_walk(low_root[t], index[t], 2, tombstone_for(sequence_next, t));
+      run_batch(1, 0);
+      wait_idle(0);
+      if (line_count(slice_read_lines, high_line[t] - (HIGH >> 6)) != 1) begin
+        fail($sformatf("line %h, which differs from cached line %h in tag bit 24 alone, read %0d times, expected once",
+                       high_line[t] - (HIGH >> 6), high_line[t], line_count(slice_read_lines, high_line[t] - (HIGH >> 6))));
+      end
     end
   endtask
 
@@ -2954,7 +3240,7 @@ module ptw_tb;
     endcase
   end
 
-  // Start each run from a process of its own. Verilator inlines every task into the process that
+  // Start each run from a process of its own, and the second part of a long run from another. Verilator inlines every task into the process that
   // calls it, and one C++ function holding all runs has more lambdas than g++ 12 can number apart.
   initial begin
     wait (selected);
@@ -3008,6 +3294,14 @@ module ptw_tb;
     wait (selected);
     if (test == "prefetch") begin
       test_prefetch();
+      second_part = 1;
+    end
+  end
+
+  initial begin
+    wait (second_part);
+    if (test == "prefetch") begin
+      context_predictions(prefetch_slice);
       finish_run();
     end
   end
@@ -3024,6 +3318,15 @@ module ptw_tb;
     wait (selected);
     if (test == "writeback") begin
       test_writeback();
+      second_part = 1;
+    end
+  end
+
+  initial begin
+    wait (second_part);
+    if (test == "writeback") begin
+      superseded_writes();
+      write_waits();
       finish_run();
     end
   end
@@ -3032,6 +3335,14 @@ module ptw_tb;
     wait (selected);
     if (test == "victims") begin
       test_victims();
+      second_part = 1;
+    end
+  end
+
+  initial begin
+    wait (second_part);
+    if (test == "victims") begin
+      high_tags();
       finish_run();
     end
   end

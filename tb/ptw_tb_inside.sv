@@ -11,6 +11,11 @@ package ptw_inside_pkg;
   // Fills installed by the third victim rule, over all slices
   int third_rule_fills = 0;
 
+  // Direct leaf write-backs of a half line that a write buffer entry also holds, and those of the
+  // write-back run's sweep for this case
+  int superseding_writes = 0;
+  int swept_superseding_writes = 0;
+
   int inside_errors = 0;
 
   // Count a failure here and in the bench, so that the run ends in BENCH FAIL as well
@@ -45,8 +50,13 @@ module ptw_inside_quiet (
     string test;
     $display("inside: %0d fills installed by the third victim rule, %0d errors", ptw_inside_pkg::third_rule_fills,
              ptw_inside_pkg::inside_errors);
+    $display("inside: %0d direct write-backs of a half line that the write buffer holds, %0d of them in the sweep",
+             ptw_inside_pkg::superseding_writes, ptw_inside_pkg::swept_superseding_writes);
     if ($value$plusargs("test=%s", test) && test == "victims" && ptw_inside_pkg::third_rule_fills == 0) begin
       $display("INSIDE FAIL: the victims run installed no fill by the third victim rule");
+    end
+    if ($value$plusargs("test=%s", test) && test == "writeback" && ptw_inside_pkg::swept_superseding_writes == 0) begin
+      $display("INSIDE FAIL: the writeback run's sweep made no direct write-back of a half line that the write buffer holds");
     end
   end
 endmodule
@@ -114,6 +124,21 @@ module ptw_inside_victim (
   end
 endmodule
 
+// Count direct write-backs that meet a buffer entry of their half line
+module ptw_inside_supersede (
+  input logic clk,
+  input logic rst_n,
+  input logic superseding
+);
+  always @(posedge clk) begin
+    if (rst_n && superseding) begin
+      ptw_inside_pkg::superseding_writes++;
+      ptw_inside_pkg::swept_superseding_writes += ptw_tb_pkg::superseded_sweep;
+      $display("cycle %0d: %m: direct write-back of a half line that the write buffer holds", ptw_tb_pkg::now);
+    end
+  end
+endmodule
+
 bind ptw_tb ptw_inside_quiet u_inside_quiet (
   .clk(clk),
   .rst_n(rst_n),
@@ -141,4 +166,10 @@ bind ptw_slice_tags ptw_inside_victim u_inside_victim (
   .clk(clk),
   .rst_n(rst_n),
   .third(pin_valid && free_ways == 4'b0000 && quiet_ways == 4'b0000 && fill_entry_install && !probe_present && !flush)
+);
+
+bind ptw_slice_bank ptw_inside_supersede u_inside_supersede (
+  .clk(clk),
+  .rst_n(rst_n),
+  .superseding(write_direct && same_key != '0)
 );

@@ -94,6 +94,9 @@ package ptw_tb_pkg;
   // transfer before it, because a design that starts from a random state drives its ports at random.
   bit reset_acted = 0;
 
+  // Set while the write-back run sweeps a fill across two leaf write-backs of one half line
+  bit superseded_sweep = 0;
+
   // Lines whose read responses are held until released
   bit held_line [longint unsigned];
 
