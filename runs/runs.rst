@@ -209,6 +209,24 @@ standard-cell area of the level's own logic.
      - 
      - 0 (sign-off DRC)
      - 16,582
+   * - `test-chip-closure`_ (c2c0dbd, 9503aab)
+     - ptw_slice
+     - GDS, whole sign-off run and release run at 9503aab: SIGNOFF PASS
+     - +95.2
+     - 0
+     - +10.2 (FF)
+     - 1 edge over the reserve
+     - 0 (sign-off DRC)
+     - 5,556
+   * - `test-chip-closure`_ (9503aab)
+     - ptw
+     - GDS, partial sign-off run: 18 checks pass; whole run killed when memory ran out
+     - +91.6
+     - 0
+     - +10.1 (FF)
+     - 214 edges over the reserve
+     - 0 (router); sign-off DRC not run
+     - 16,411
 
 .. _synthesis-walkers: synthesis-walkers.rst
 .. _first-placement: first-placement.rst
@@ -222,3 +240,4 @@ standard-cell area of the level's own logic.
 .. _top-drc-predictor: top-drc-predictor.rst
 .. _top-clock-balance: top-clock-balance.rst
 .. _whole-runs-569cd92: whole-runs-569cd92.rst
+.. _test-chip-closure: test-chip-closure.rst

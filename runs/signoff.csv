@@ -13,16 +13,17 @@ ptw,setup_slack_ns,0.058378
 ptw,synth_cells,46126
 ptw,timed_endpoints,90418
 ptw,wire_length_um,2.04059e+06
-ptw_slice,bench_warm_batch_cycles,38
-ptw_slice,cell_area_um2,5374.67
-ptw_slice,core_area_um2,16801.4
-ptw_slice,die_area_um2,16801.4
+ptw_slice,bench_level_step_cycles,4
+ptw_slice,bench_warm_batch_cycles,35
+ptw_slice,cell_area_um2,5555.85
+ptw_slice,core_area_um2,17016
+ptw_slice,die_area_um2,17016
 ptw_slice,excepted_endpoints,0
 ptw_slice,exceptions,4
-ptw_slice,hold_slack_ns,0.009555
+ptw_slice,hold_slack_ns,0.010159
 ptw_slice,period_ns,1.25
-ptw_slice,power_mw,31.4348
-ptw_slice,setup_slack_ns,0.095932
-ptw_slice,synth_cells,23004
-ptw_slice,timed_endpoints,33028
-ptw_slice,wire_length_um,297818
+ptw_slice,power_mw,31.2587
+ptw_slice,setup_slack_ns,0.09519
+ptw_slice,synth_cells,23499
+ptw_slice,timed_endpoints,33216
+ptw_slice,wire_length_um,338726

@@ -19,84 +19,90 @@ keeps the review findings and what covers each, and
 
 ## Status
 
-Both levels pass sign-off: whole runs on a clean clone at commit 29a5e70 gave
-SIGNOFF PASS for `ptw_slice` and for `ptw`, and the project's own checks pass
-on that layout. The design still misses two requirements that sign-off does
-not judge (below and in `signoff/pending`), and no run has applied the release
-bars, so it is not released. The RTL is frozen at commit dc141c5: after it, an
-RTL change needs a reason from a report, a review or a failing test, named in
-its commit message. The only RTL changes since are d69d25b and 53c3966, which
-arm the assertions after four known cycles of reset, for the top's gate-level
-runs that failed at commit 569cd92 (`runs/whole-runs-569cd92.rst`). They touch
-no synthesized logic, and the layout is the same to the byte.
+This is the test-chip revision, the layout from which the production ECO
+starts. Since the whole runs at commit 29a5e70 it has a four-cycle level loop,
+a 2.46:1 outline and a clock trunk within the clock transition limit
+(`runs/test-chip-closure.rst`). The slice's whole sign-off run at commit
+9503aab gave SIGNOFF PASS (28 checks), and its release run at the same commit
+SIGNOFF PASS (29 checks). The top's whole run at commit c2c0dbd was
+killed by the machine running out of memory after 9 minutes, later partial
+runs were lost when the disk filled with build folders, and the top has
+been judged since only by a partial run of 18 checks on the
+same layout, which passed; so the design is not signed off at the top and the
+top's release run has not been made. The RTL is frozen again at commit 6f3c400:
+after it, an RTL change needs a reason from a report, a review or a failing
+test, named in its commit message. The two RTL changes after the first freeze
+(dc141c5) are the four-cycle level loop (165f5f1), for the requirements' level
+step of 4 cycles, and the write buffer fix (6f3c400), for a lost tombstone
+that the pipeline protocol model found.
 
 | item | state |
 |---|---|
-| specification, review table, protocol models | written; both models pass (`make model`) |
-| RTL of both levels | complete and frozen at dc141c5; 23,004 slice cells and 46,091 top cells in sign-off's count |
-| testbench | twelve runs; sign-off's RTL simulation of them takes 17.8 s at the slice and 17.1 s at the top (whole runs at 29a5e70), and all pass |
-| layout of both levels | routed, filled, GDS; slice views for the top; an ECO stage on the routed layout that checks the top's clock balance against the slices and repairs transitions, loads and timing |
-| sign-off, slice | whole run at 29a5e70 (the layout, Liberty and LEF of de4034a): SIGNOFF PASS, 27 checks; also at 569cd92 |
-| sign-off, top | whole run at 29a5e70: SIGNOFF PASS, 29 checks, levels and goals among them, in 2 h 24 min; at 569cd92 gatesim had failed on assertion arming |
-| project checks | scan shift, reset unknowns, flat timing, skew and limits pass (29a5e70, on that run's netlists and extraction) |
+| specification, review table, protocol models | written; both models pass (`make model`), brought to the four-cycle loop |
+| RTL of both levels | complete and frozen at 6f3c400; 23,499 slice cells and about 46,100 top cells after synthesis |
+| testbench | twelve runs, all passing at both levels; a level step of 4 cycles and a warm batch of 35 cycles |
+| layout of both levels | routed, filled, GDS; slice 176.04 x 96.66 um, die 738.61 x 299.70 um |
+| sign-off, slice | whole run at 9503aab: SIGNOFF PASS (28 checks); `--release` run at 9503aab: SIGNOFF PASS (29 checks, record among them) |
+| sign-off, top | whole run not finished; partial run at 9503aab: 18 checks pass (bench, gatesim, coverage, mutants, equivalence, rtl, structure, crossings, placement, macros, grid, power, ir, corners, parasitics, slack, electrical, size); routing, drc, lvs, clocks, sdc, constrained, exceptions, levels and goals not run |
+| project checks | scan shift, reset unknowns, flat timing and limits pass; skew misses the split between top registers and slices at SS by 0.7 ps (30.7 of 30; 40.3 ps across the hierarchy, of 100); clock transitions pass (worst 67.4 ps at SS) and the bench with probes inside the RTL passes (own checks at 9503aab on the same layout) |
+| production revision | ECO scripts, configurations and checks written and tried on the layout of 29a5e70; not yet run on this layout |
 
-Open (the first two stand with their figures and reasons in `signoff/pending`):
+Open:
 
-- a resident level step takes 5 cycles against the requirement's 4 (the warm
-  batch still takes 38 cycles against 48);
-- the top's own logic is 46,091 cells against the plan's 17,000;
-- no run has yet applied the release bars.
+- the top's whole sign-off run and its release run;
+- the skew between the top's registers and the slices at SS, 30.7 ps against the plan's split of 30 ps (`signoff/pending`);
+- the production ECO on this layout, its sign-off and the hand-off.
 
-The weaknesses that a test does not yet reach are listed in
+Weaknesses that no test at the ports reaches are listed in
 [doc/design_review.rst](doc/design_review.rst) and
-`runs/whole-runs-569cd92.rst`. Every top mutant of both draws is caught. In
-the slice, three mutants of the main draw and four of the control draw
-survive, and by reasoning on the RTL none of them shows at the ports. The predictor's hash bit
-relabels its entries consistently, the issue arbiter's reset value and its
-pointer on idle cycles change only an issue order that the interface leaves
-free, an install forced on for an entry allocated in the flush cycle is a case
-that the interface leaves free, and a context's clock gate, the merge gate and
-bank 0's read enable held on only spend power. One slice branch (the last
-`else` of the bank's buffer entry, whose clock gate opens exactly on the
-branches above it) and two case defaults of the top are not reached, and no
-exclusion is written for them. The limits run reaches the invalidate
-tracker's holes only because the design takes the lowest free entry, which the
-interface does not state, and the victims run reaches the third victim rule at
-only some offsets, so a change of pipeline timing could lose it without a
-failure.
+`runs/test-chip-closure.rst`. In the slice's whole run at 9503aab, two
+mutants of the main draw and four of the control draw survive. The predictor
+hash bit of the shared next-line fold trains and reads one relabelled entry
+consistently, and the issue arbiter's reset value and its pointer on idle
+cycles change only an issue order that the interface leaves free. An install
+forced on for an entry allocated in the flush cycle cannot be reached at the
+ports, since a flush follows the write arbiter's last leaf record. The merge
+gate and bank 0's read enable held on only spend power; the project's own
+simulation with probes inside the RTL (`make check-inside`) catches them and a
+context's clock gate held open, since sign-off's bench may not look inside the
+design. The victims run reaches the third victim rule at only some offsets and
+the write-buffer sweep its superseding case at one, so the inside check fails
+if either count is zero.
 
 ## Targets and results
 
-The figures come from the whole sign-off runs at commit 29a5e70 and the
-project's checks in the same clone (`runs/whole-runs-569cd92.rst`). The
-layout is that of commit 569cd92, whose runs gave the same timing, electrical
-and layout figures. The warm-batch figure is the testbench's, through
-sign-off.
+The slice's figures come from its whole sign-off run at 9503aab, the
+top's from the partial run at 9503aab (the same layout as c2c0dbd) and the
+project's checks in the same clone (`runs/test-chip-closure.rst`).
 
 | target | limit | ptw_slice | ptw |
 |---|---|---|---|
-| setup, func, SS, 35 ps uncertainty, 5% OCV | >= 0 | +95.9 ps | +58.4 ps |
-| hold at SS, TT and FF, 5 ps uncertainty | >= 0 | +9.6 ps (FF) | +10.1 ps (FF) |
-| setup in shift | >= 0 | +5.64 ns | +338.3 ps (the reset synchronizers' 1.25 ns bound) |
-| flat timing across the hierarchy, setup / hold | >= 0 | | +56.1 ps (func SS) / +9.6 ps (FF), every register clocked |
-| data transition | 160 ps | 144.1 ps | 127.6 ps |
-| clock slew at registers (typical) | 60 ps | 29.2 ps | 30.4 ps |
-| skew across the hierarchy | 100 ps | 23.6 ps inside a slice (40) | 49.7 ps (SS); 23.9 ps top to slice (30); 5.3 ps between slice clock pins (30) |
-| slice utilization, routed | 53% | 52.9% | |
-| SLVT share of cells | 25% | 1.6% | 19.6% |
-| hold buffers, share of cell area | 10% | 5.2% | 3.6% |
-| scan chain length | 600 flops | 522 | 565 |
-| static IR drop | 0.6% slice, 2.4% top | 0.42% (estimate: typical-only SRAM views) | 0.72% VDD, 0.55% VSS (estimate, as for the slice) |
-| power at TT on the workload | | 31.4 mW | 263.3 mW (estimate: the SRAMs' power is only what their views state) |
-| DRC and LVS | clean | pass | pass |
-| warm batch of 32 four-level walks | 48 cycles | 38 | 38 |
-| cells after synthesis | 1.5 x 44,000 slice, 1.5 x 34,000 top | 23,004 | 46,091 own (size passes) |
-| mutants caught, all / control | 85% / 70% | 90% / 80% | 100% / 100% |
-| line and branch coverage | 90% | 100% / 99.5% | 99.7% / 99.4% |
+| setup, func, SS, 35 ps uncertainty, 5% OCV | >= 0 | +95.2 ps | +91.6 ps |
+| hold at SS, TT and FF, 5 ps uncertainty | >= 0 | +10.2 ps (FF) | +10.1 ps (FF) |
+| setup in shift | >= 0 | +5.62 ns | +460.0 ps (the reset synchronizers' 1.25 ns bound) |
+| flat timing across the hierarchy, setup / hold | >= 0 | | +44.8 ps (func SS) / +10.1 ps (FF), all 81,583 registers clocked |
+| data transition | 160 ps | 145.7 ps | 108.4 ps |
+| clock transition, every clock network pin at SS, TT, FF | 80 ps | 62.5 ps (SS), 54.1 (TT), 52.6 (FF) | 67.4 ps (SS), 59.5 (TT), 56.6 (FF) |
+| clock slew at registers (typical) | 60 ps | 30.6 ps | not run (clocks check) |
+| skew across the hierarchy | 100 ps | 26.8 ps inside a slice (40) | 40.3 ps (SS); 30.7 ps top to slice (30, missed); 13.4 ps between slice clock pins (30) |
+| slice utilization, routed | 53% | 53.3% | |
+| die area | 17,200 um2 slice, 222,000 um2 top | 17,016 um2 | 221,362 um2 |
+| die aspect | 2.4 to 2.6 | | 2.465 |
+| SLVT share of cells | 25% | 3.8% | 19.1% |
+| hold buffers, share of cell area | 10% | 5.8% | 2.9% |
+| scan chain length | 600 flops | 526 | 564 |
+| static IR drop | 0.6% slice, 2.4% top | 0.42% | 0.69% VDD, 0.69% VSS |
+| power at TT on the workload | | 31.3 mW | 260.9 mW |
+| DRC and LVS | clean | pass | not run at this layout |
+| resident level step | 4 cycles | 4 | 4 |
+| warm batch of 32 four-level walks | 48 cycles | 35 | 35 |
+| cells after synthesis | 1.5 x 44,000 slice, 1.5 x 92,000 top | 23,499 | 46,126 (46,091 own logic) |
+| mutants caught, all / control | 85% / 70% | 93.3% / 80% | 93.3% / 95% |
+| line and branch coverage | 90% | 100% / 100% | 100% / 100% |
 
-The outlines are 160.38 x 104.76 um for the slice and 675.97 x 314.01 um for
-the top. The top's own figures for hold, flat timing and skew include the
-slices.
+The IR figures rest on typical-only SRAM views and the SRAMs' power on what
+their views state, so both are estimates. The top's own figures for hold,
+flat timing and skew include the slices.
 
 ## Building and testing
 
@@ -110,23 +116,28 @@ checks at both levels, synthesizes, floorplans and places the slice afresh
 macro or an open supply), proves that placed netlist equal to the slice's RTL,
 holds it to the floorplan and scan targets, runs the early sign-off of both
 levels, and runs the project's own checks that need no layout, each beside its
-bad input. On a clean clone with an empty HOME it passed at commits c27be05
-(25 minutes, beside a whole sign-off run of the top) and 29a5e70 (15 minutes,
-beside partial runs).
+bad input, the production configurations' lock and design checks and the
+production ECO's own checks on their bad inputs. On a clean clone with an
+empty HOME it passed at commit 9503aab in 20 minutes, beside partial sign-off
+runs.
 
 | target | what it does |
 |---|---|
 | `make model` | the two protocol models (needs the Debian package rumur; outside CI) |
 | `make signoff` | both levels from RTL to GDS, the sign-off runs and the project's own checks |
 | `make final-slice views-slice`, `make final-top` | a level to GDS |
-| `make own-checks` | scan shift, reset unknowns, flat timing, skew and limits on the final layouts and sign-off's extraction (5 minutes) |
+| `make own-checks` | scan shift, reset unknowns, flat timing, skew, limits and clock transitions on the final layouts and sign-off's extraction, and the bench with probes inside the RTL (about 8 minutes) |
+| `make eco` | the production revision from the test-chip revision's final layouts |
 
 `make signoff` run times, on a clean clone beside partial runs: both levels
-from RTL to GDS 4 minutes (1 min 6 s and 2 min 52 s at 569cd92), the slice's
-whole sign-off run 15 to 20 minutes, the top's about 2 h 30 min (2 h 24 min at
-29a5e70; its constraint and clock audit runs over an hour on one core), and
-the project's own checks 1 min 30 s. The whole target therefore takes about
-2 h 55 min.
+from RTL to GDS 5 minutes (289 s at c2c0dbd), the slice's whole sign-off run
+15 to 20 minutes (17 min 15 s at c2c0dbd), the top's about 2 h 30 min (2 h
+24 min at 29a5e70; its constraint and clock audit runs over an hour on one
+core), and the project's own checks about 8 minutes. The whole target
+therefore takes about 3 hours. A whole run of the top at `-j 8` compiles
+several simulations of the whole design at once and needs most of a 48 GB
+machine: the run at c2c0dbd, beside other runs, was killed when memory ran
+out.
 
 `build/` holds every result and is never committed. Make it a link to a folder
 with room; the top's runs need several GB. Layout results repeat exactly at
@@ -138,7 +149,9 @@ The project needs these installed tools:
 
 - `signoff`, the project's sign-off command. Only its SIGNOFF PASS at every
   level signs the design off. Its configurations are `signoff/ptw_slice.toml`
-  and `signoff/ptw.toml`, which include the locked limits.
+  and `signoff/ptw.toml`, which include the locked limits, and for the
+  production revision `signoff/ptw_slice_eco.toml` and `signoff/ptw_eco.toml`
+  with their own limits files.
 - synthesis, place and route, simulation and equivalence tools, named with
   their versions and the step each runs in [tools/README.rst](tools/README.rst).
   The place-and-route tool also times the project's flat timing and skew
@@ -158,6 +171,7 @@ The project needs these installed tools:
 | `flow/` | the layout flow: common steps, per-level setup, floorplan and clock files, stages |
 | `scripts/` | the floorplan check and the project's own sign-off scripts |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
+| `eco/` | the production ECO: one script per master and its make include |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `doc/` | specification, integration notes, review table, protocol models, checks |
 | `tools/` | everything that names a particular tool |
