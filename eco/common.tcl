@@ -9,11 +9,15 @@ set eco_max_move 5.0
 # Share of a transition or load limit that the repair keeps free, in percent
 set eco_limit_margin 5
 
-# Output port transition above which the top spaces the port's wire, in ps: the limit over 1.52
-set eco_port_wire_slew [expr {110.0 / 1.52}]
+# Largest ratio of an output port's transition in sign-off's extraction to its transition in this session's
+# Sign-off's extraction keeps each long M7 wire over the north row as one resistor, with its coupling at the
+# port. Timed on both extractions of the test-chip layout, the ports read up to 1.43 times slower on sign-off's
+# (wr_data[496], 102.0 against 71.3 ps at SS).
+set eco_port_slew_ratio 1.45
 
-# Hold uncertainty of the production margins, in ps, as the margins' SDC sets it
+# Hold uncertainty and data transition limit of the production margins, in ps, as the margins' SDC sets them
 set eco_hold_uncertainty 10.0
+set eco_max_slew 110.0
 
 # Hold buffers that one repair may add, as a share of the level's cells in percent
 # The ECO may change at most 4% of the instances of each master, and resizes count too.
@@ -59,6 +63,124 @@ proc eco_slew_violations {} {
     report_check_types -max_slew -max_capacitance -violators -digits 1 > $build/eco_limits.rpt
     set_case_analysis 0 [get_ports {scan_en test_mode}]
     return $count
+}
+
+# Data pins over a transition bound, with the test controls free
+proc eco_slew_pins {bound} {
+    global build eco_max_slew
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    set_max_transition $bound [current_design]
+    report_check_types -max_slew -violators -digits 1 > $build/eco_slew_pins.rpt
+    set_max_transition $eco_max_slew [current_design]
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+    set pins {}
+    set stream [open $build/eco_slew_pins.rpt]
+    while {[gets $stream line] >= 0} {
+        if {[regexp {^(\S+)\s+([-0-9.]+)\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name limit]
+                && abs($limit - $bound) < 0.1} {
+            lappend pins $name
+        }
+    }
+    close $stream
+    return $pins
+}
+
+# Driver sizes of one buffer or inverter family and threshold, weakest first
+proc eco_driver_ladder {family vt} {
+    set sizes {}
+    foreach cell [get_lib_cells -quiet */${family}x*_ASAP7_75t_$vt] {
+        set name [get_name $cell]
+        set usable 1
+        foreach pattern $::dont_use_cells {
+            if {[string match $pattern $name]} {
+                set usable 0
+            }
+        }
+        if {$usable && [regexp "^${family}x(\\d+)(f?)_" $name -> size fast]} {
+            lappend sizes [list [expr {$size + ($fast eq "f" ? 0.5 : 0.0)}] $name]
+        }
+    }
+    return [lmap entry [lsort -unique -real -index 0 $sizes] {lindex $entry 1}]
+}
+
+# Worst transition at a pin or port, 0 where none is timed
+proc eco_pin_slew {pin} {
+    set slew [get_property $pin slew_max]
+    return [expr {$slew eq "" ? 0.0 : $slew}]
+}
+
+# Step up the driver of each pin's net until the pin meets the bound, by threshold and then, where allowed, by size
+# A threshold swap keeps the footprint and pins of the cell, so the routed wires stay as they are. The extraction
+# stays annotated while the driver changes master, so every step is timed on those wires. Returns the pins that still
+# miss, with the reason.
+proc eco_strengthen_drivers {pins bound resize} {
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    set left {}
+    set count 0
+    foreach name $pins {
+        set pin [get_pins -quiet $name]
+        if {![llength $pin]} {
+            set pin [get_ports $name]
+        }
+        set net [get_nets -of_objects $pin]
+        set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+        if {[llength $driver] != 1} {
+            lappend left "$name (no single cell driver)"
+            continue
+        }
+        set cell [get_cells -of_objects $driver]
+        if {[[[ord::get_db_block] findNet [get_full_name $net]] getSigType] eq "CLOCK"} {
+            lappend left "$name (clock net, kept)"
+            continue
+        }
+        if {![regexp {^(BUF|INV)x[0-9]+f?_ASAP7_75t_(R|L|SL)$} [get_property $cell ref_name] -> family vt]} {
+            lappend left "$name ([get_property $cell ref_name] is no buffer or inverter)"
+            continue
+        }
+        set base [eco_function [get_property $cell ref_name]]
+        set steps [lmap flavour [lrange {R L SL} [lsearch {R L SL} $vt] end] {format %s_ASAP7_75t_%s $base $flavour}]
+        set steps [lrange $steps 1 end]
+        if {$resize} {
+            set ladder [eco_driver_ladder $family SL]
+            set current [lsearch $ladder ${base}_ASAP7_75t_SL]
+            if {$current >= 0} {
+                lappend steps {*}[lrange $ladder [expr {$current + 1}] end]
+            }
+        }
+        set changed 0
+        foreach master $steps {
+            if {[eco_pin_slew $pin] <= $bound} break
+            replace_cell $cell [lindex [get_lib_cells */$master] 0]
+            set changed 1
+        }
+        incr count $changed
+        if {[eco_pin_slew $pin] > $bound} {
+            lappend left [format "%s (%.1f ps with %s)" $name [eco_pin_slew $pin] [get_property $cell ref_name]]
+        }
+    }
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+    puts [format "eco: %d drivers stepped up for pins over %.1f ps, %d pins still over: %s" $count $bound \
+        [llength $left] $left]
+    return $left
+}
+
+# Step up the drivers of the pins that the extraction still reads over the limit less the margin, and route again
+proc eco_strengthen_extracted {step changes} {
+    global eco_max_slew eco_limit_margin build
+    set bound [expr {$eco_max_slew * (1.0 - $eco_limit_margin / 100.0)}]
+    set pins [eco_slew_pins $bound]
+    if {![llength $pins]} {
+        puts "eco: no pin over $bound ps after extraction"
+        return 0
+    }
+    set cells_before [eco_cells]
+    set pins_before [eco_net_pins]
+    global_route -start_incremental
+    eco_strengthen_drivers $pins $bound 1
+    set inserted [eco_legalize $cells_before]
+    eco_route $pins_before $cells_before
+    eco_record_changes $step $cells_before $inserted $changes
+    return 1
 }
 
 # Extract the routed layout and time it at every corner
@@ -170,7 +292,15 @@ proc eco_route {pins_before cells_before} {
     set block [ord::get_db_block]
     set moved {}
     dict for {name place} [eco_cells] {
-        if {![dict exists $cells_before $name] || [lrange [dict get $cells_before $name] 0 3] ne [lrange $place 0 3]} {
+        if {![dict exists $cells_before $name]} {
+            dict set moved $name 1
+            continue
+        }
+
+        # A threshold swap in place leaves the wires as they are
+        set before [dict get $cells_before $name]
+        if {[lrange $before 0 2] ne [lrange $place 0 2]
+                || [eco_function [lindex $before 3]] ne [eco_function [lindex $place 3]]} {
             dict set moved $name 1
         }
     }

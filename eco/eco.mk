@@ -107,12 +107,15 @@ check-eco-compare:
 		$(ECO_SLICE_BUILD)/eco_changes.tsv \
 		--level ptw $(TOP_BUILD)/final/ptw.def $(ECO_TOP_BUILD)/final/ptw.def $(ECO_TOP_BUILD)/eco_changes.tsv)
 
-# A small pair with six faults
+# A small pair with six faults, and its change list with a later step that starts elsewhere
 check-eco-compare-fails:
 	mkdir -p $(CHECKS_BUILD)/fails
 	$(call expect_failure,$(call eco_compare_check,--level eco_case tests/cases/own/eco_pair/start.def \
 		tests/cases/own/eco_pair/final.def tests/cases/own/eco_pair/changes.tsv),\
 		$(CHECKS_BUILD)/fails/eco_compare.log,^FAIL eco compare: 6 misses)
+	$(call expect_failure,$(call eco_compare_check,--level eco_case tests/cases/own/eco_pair/start.def \
+		tests/cases/own/eco_pair/final.def tests/cases/own/eco_pair/changes_broken_chain.tsv),\
+		$(CHECKS_BUILD)/fails/eco_compare_chain.log,^FAIL eco compare: cannot run: .*hold1 does not start where)
 
 # Flat timing of the production revision with its margins, on sign-off's extraction
 check-eco-flat-timing:

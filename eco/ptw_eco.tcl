@@ -20,41 +20,39 @@ eco_report_group start "bank pick" $pick_registers
 # Compare each endpoint's hold slack with flat timing, which times the slices' registers in place of their views
 set contexts [eco_context_differences [eco_flat_hold $::env(ECO_CONTEXTS) "top"]]
 
-# Repair transitions and loads within the margin of the production limits
-# The test controls are free for the repair, as in the flow.
+# Strengthen the drivers of the output ports that sign-off's extraction may read over the limit
+# Each such port is driven by a buffer at the spine's north edge, under the port's column, and its wire crosses the
+# north row on M7, where no cell can stand. The bound is the limit less the margin, over the ratio of the two
+# extractions. Only the driver's threshold changes, because a resized driver routes its wire again, and the router
+# then packed these wires closer (19.3 against 12.1 fF on wr_data[320] in a trial).
 set cells_before [eco_cells]
 set pins_before [eco_net_pins]
 global_route -start_incremental
+set port_slew_bound [expr {$eco_max_slew * (1.0 - $eco_limit_margin / 100.0) / $eco_port_slew_ratio}]
+set ports {}
+foreach port [all_outputs] {
+    if {[eco_pin_slew $port] > $port_slew_bound} {
+        lappend ports [get_full_name $port]
+    }
+}
+puts [format "eco: %d output ports over %.1f ps" [llength $ports] $port_slew_bound]
+eco_strengthen_drivers $ports $port_slew_bound 0
+
+# Repair transitions and loads within the margin of the production limits
+# The test controls are free for the repair, as in the flow.
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin $eco_limit_margin -cap_margin $eco_limit_margin
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 set inserted [eco_legalize $cells_before]
-
-# Space the long output wires over the north row from their neighbours
-# Sign-off's extraction lumps each of these M7 wires into one resistor with its coupling at the port, and read
-# the slowest of them 1.52 times slower than this one (wr_data[208], 127.6 against 84.4 ps). Every output port
-# above the limit over that ratio here gets triple spacing on M7, and is routed again.
-create_ndr -name eco_port_wire -spacing {M7 *3}
-set spaced {}
-foreach port [all_outputs] {
-    if {[get_property $port slew_max] <= $eco_port_wire_slew} continue
-    set net [[ord::get_db_block] findNet [get_full_name $port]]
-    assign_ndr -ndr eco_port_wire -net [$net getName]
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-    lappend spaced [$net getName]
-}
-puts "eco: [llength $spaced] output wires over [format %.1f $eco_port_wire_slew] ps spaced from their neighbours"
-set stream [open $changes a]
-foreach name $spaced {
-    puts $stream [join [list transitions $name spaced_wire - eco_port_wire - - - - - -] \t]
-}
-close $stream
 eco_route $pins_before $cells_before
 eco_record_changes transitions $cells_before $inserted $changes
-write_db $build/eco_transitions.odb
 lassign [eco_time transitions] setup hold
+
+# Step up the drivers of the pins that the extraction still reads over the margin
+if {[eco_strengthen_extracted drivers $changes]} {
+    lassign [eco_time drivers] setup hold
+}
+write_db $build/eco_transitions.odb
 
 # Take each endpoint's hold slack from its worst flat context
 eco_apply_contexts $contexts $eco_hold_uncertainty

@@ -31,8 +31,13 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 set inserted [eco_legalize $cells_before]
 eco_route $pins_before $cells_before
 eco_record_changes transitions $cells_before $inserted $changes
-write_db $build/eco_transitions.odb
 lassign [eco_time transitions] setup hold
+
+# Step up the drivers of the pins that the extraction still reads over the margin
+if {[eco_strengthen_extracted drivers $changes]} {
+    lassign [eco_time drivers] setup hold
+}
+write_db $build/eco_transitions.odb
 
 # Take each endpoint's hold slack from its worst flat context
 eco_apply_contexts $contexts $eco_hold_uncertainty

@@ -102,3 +102,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the layout flow"
+
+# Unreachable case defaults
+[[coverage.exclude]]
+module = "ptw_command"
+text = ["default: begin"]
+reason = "the batch state takes only IDLE, FLUSH_WAIT and FETCH from reset, so no input reaches the fourth code of its two bits; the default returns it to IDLE"
+
+[[coverage.exclude]]
+module = "ptw_invalidate_tracker"
+text = ["default: begin"]
+reason = "each tracker entry takes only its five states from reset, so no input reaches the three unused codes of its three bits; the default frees the entry"

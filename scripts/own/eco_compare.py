@@ -76,9 +76,20 @@ def read_changes(path, level):
             fields = line.rstrip("\n").split("\t")
             if len(fields) != 11:
                 raise netlist.NetlistError(f"{path}:{number}: {len(fields)} fields, not 11")
-            step, name, kind, _, master, _, _, x, y, x0, y0 = fields
+            step, name, kind, old_master, master, old_x, old_y, x, y, x0, y0 = fields
+            name = name.replace("\\", "")
             if kind == "added":
-                added[name.replace("\\", "")] = (master, float(x0), float(y0), float(x), float(y), step)
+                added[name] = (master, float(x0), float(y0), float(x), float(y), step)
+                continue
+
+            # A later step that changes an added cell carries it on from where the last step left it
+            if name in added:
+                last_master, first_x, first_y, last_x, last_y, _ = added[name]
+                if (old_master != last_master or abs(float(old_x) - last_x) > 0.001
+                        or abs(float(old_y) - last_y) > 0.001):
+                    raise netlist.NetlistError(f"{path}:{number}: {name} does not start where its last change "
+                                               f"left it")
+                added[name] = (master, first_x, first_y, float(x), float(y), step)
     print(f"eco compare: {level} change list {path}: {len(added)} added cells")
     return added
 
