@@ -45,13 +45,13 @@ that the pipeline protocol model found.
 | sign-off, slice | whole run at 9503aab: SIGNOFF PASS (28 checks); `--release` run at 9503aab: SIGNOFF PASS (29 checks, record among them) |
 | sign-off, top | whole run not finished; partial run at 9503aab: 18 checks pass (bench, gatesim, coverage, mutants, equivalence, rtl, structure, crossings, placement, macros, grid, power, ir, corners, parasitics, slack, electrical, size); routing, drc, lvs, clocks, sdc, constrained, exceptions, levels and goals not run |
 | project checks | scan shift, reset unknowns, flat timing and limits pass; skew misses the split between top registers and slices at SS by 0.7 ps (30.7 of 30; 40.3 ps across the hierarchy, of 100); clock transitions pass (worst 67.4 ps at SS) and the bench with probes inside the RTL passes (own checks at 9503aab on the same layout) |
-| production revision | ECO scripts, configurations and checks written and tried on the layout of 29a5e70; not yet run on this layout |
+| production revision | ECO scripts, configurations and checks; tried on this layout (e8d588a) with partial runs only: 584 instances changed in all, slice transition 103.4 ps, hold at 10 ps uncertainty +4.7 ps slice and +5.1 ps top (FF); no whole or release run |
 
 Open:
 
 - the top's whole sign-off run and its release run;
 - the skew between the top's registers and the slices at SS, 30.7 ps against the plan's split of 30 ps (`signoff/pending`);
-- the production ECO on this layout, its sign-off and the hand-off.
+- the production revision's whole and release runs, the hand-off and release 1.0.
 
 Weaknesses that no test at the ports reaches are listed in
 [doc/design_review.rst](doc/design_review.rst) and
