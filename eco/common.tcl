@@ -364,6 +364,44 @@ proc eco_record_changes {step before inserted path} {
     puts "eco: $step changes: [join [lmap {kind count} $counts {format "%s %d" $kind $count}] {, }]"
 }
 
+# Repair transitions and loads within the margin of the production limits, then step up the drivers of the pins
+# that the extraction still reads over it; the caller has started incremental routing
+# The test controls are free for the repair, as in the flow.
+proc eco_repair_transitions {cells_before pins_before changes} {
+    global build eco_limit_margin
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    repair_design -slew_margin $eco_limit_margin -cap_margin $eco_limit_margin
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+    set inserted [eco_legalize $cells_before]
+    eco_route $pins_before $cells_before
+    eco_record_changes transitions $cells_before $inserted $changes
+    eco_time transitions
+    if {[eco_strengthen_extracted drivers $changes]} {
+        eco_time drivers
+    }
+    write_db $build/eco_transitions.odb
+}
+
+# Repair hold where an endpoint's worst context leaves less than the margin, and time the result
+proc eco_repair_hold {hold changes} {
+    global build eco_hold_margin eco_max_buffer_percent
+    if {$hold < $eco_hold_margin} {
+        set cells_before [eco_cells]
+        set pins_before [eco_net_pins]
+        global_route -start_incremental
+        repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only -skip_cell_moves -skip_last_gasp \
+            -max_buffer_percent $eco_max_buffer_percent
+        set inserted [eco_legalize $cells_before]
+        eco_route $pins_before $cells_before
+        eco_record_changes hold $cells_before $inserted $changes
+    } else {
+        puts "eco: hold met"
+    }
+    write_db $build/eco_hold.odb
+    return [eco_time hold]
+}
+
+
 # A cell's function and size without its threshold flavour
 proc eco_function {master} {
     regsub {_ASAP7_75t_(R|L|SL)$} $master {} base
