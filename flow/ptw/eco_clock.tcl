@@ -25,7 +25,12 @@ proc eco_arrival {name scene} {
 }
 
 # The top registers that exchange data with a slice: those that drive its inputs and those that its outputs drive
+# The clock edits change no data path, so each slice's list is found once.
 proc eco_partners {slice} {
+    global eco_partner_cache
+    if {[info exists eco_partner_cache] && [dict exists $eco_partner_cache $slice]} {
+        return [dict get $eco_partner_cache $slice]
+    }
     set inputs {}
     set outputs {}
     foreach pin [get_pins -of_objects [get_cells $slice]] {
@@ -45,6 +50,7 @@ proc eco_partners {slice} {
             dict set cells $name 1
         }
     }
+    dict set eco_partner_cache $slice [dict keys $cells]
     return [dict keys $cells]
 }
 
@@ -219,4 +225,111 @@ if {[llength [lsearch -all -not [dict values $eco_changes] 0]]} {
     detailed_placement
     set eco_clock_edits [expr {$removed + $added}]
     puts "eco clock: $removed buffers removed and $added added"
+}
+
+# Trim each column's slice branch by threshold swaps of its buffers, on the balanced layout's extraction
+# A buffer in front of the slice clock pins is 23.5 ps at SS, so the whole-buffer balance above can leave a slice
+# up to half of that away from the middle of its top registers' window: on the 2.46:1 layout a late leaf queue
+# register of the first column stood 30.7 ps from u_slice4's registers in the project's skew check, against 30.
+# Here the branch's buffers are swapped, one at a time from the tap's end or from the pins' end, to the regular
+# threshold (later) or to the super-low one (earlier), each step read on the timer at SS and FF. The set that
+# leaves the least worst distance at SS is kept, if it gains more than the allowance and keeps FF within its
+# bound. The three flavours share one layout but for their threshold layers, so no cell moves and no wire is
+# routed again.
+set eco_trim_allowance 1.0
+set eco_trim_fast_bound 25.0
+
+# A slice's registers' mean arrival at a corner, and a column's worst distance from its slices' windows
+proc eco_slice_mean {slice scene} {
+    set insertion [slice_insertion_at $scene [corner_slew [get_pins $slice/clk] $scene]]
+    return [expr {[eco_arrival $slice/clk $scene] + $insertion}]
+}
+proc eco_column_worst {slices figures scene} {
+    set worst 0.0
+    foreach slice $slices {
+        lassign [dict get $figures $scene $slice] - low high
+        set worst [expr {max($worst, [eco_worst $low $high [eco_slice_mean $slice $scene] 0.0])}]
+    }
+    return $worst
+}
+
+# The buffers in a row from a column's slice clock pins up to its tap, nearest first: the first drives the pins
+# alone and each other one the next alone
+proc eco_trim_chain {slices} {
+    set block [ord::get_db_block]
+    set chain {}
+    set net [[[$block findInst [lindex $slices 0]] findITerm clk] getNet]
+    set loads [llength $slices]
+    while {1} {
+        set driver ""
+        set fanout 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } else {
+                incr fanout
+            }
+        }
+        if {$driver eq "" || $fanout != $loads || [llength [$net getBTerms]]
+            || ![regexp {^clk_(slice_pad|balance|eco_pad)_} [$driver getName]]} {
+            return $chain
+        }
+        lappend chain [$driver getName]
+        set net [[$driver findITerm A] getNet]
+        set loads 1
+    }
+}
+
+proc eco_clock_trim {} {
+    global eco_slices eco_trim_allowance eco_trim_fast_bound
+    set figures {}
+    foreach scene {SS FF} {
+        dict set figures $scene [eco_measure $scene]
+    }
+    set swaps 0
+    dict for {column slices} $eco_slices {
+        set chain [lreverse [eco_trim_chain $slices]]
+        puts "eco clock: column $column, [llength $chain] buffers from the tap to the slice clock pins"
+        set held [lmap name $chain { expr {[[[ord::get_db_block] findInst $name] isDoNotTouch] ? $name : [continue]} }]
+        if {[llength $held]} {
+            unset_dont_touch [get_cells $held]
+        }
+        set start_slow [eco_column_worst $slices $figures SS]
+        set start_fast [eco_column_worst $slices $figures FF]
+        set fast_bound [expr {max($start_fast, $eco_trim_fast_bound)}]
+        set best [list {} {} $start_slow $start_fast]
+        foreach {flavour order} {R tap R pins SL tap SL pins} {
+            set done {}
+            foreach name [expr {$order eq "tap" ? $chain : [lreverse $chain]}] {
+                set master [get_property [get_cells $name] ref_name]
+                if {![regsub {_L$} $master _$flavour swapped]} break
+                replace_cell [get_cells $name] $swapped
+                lappend done $name $master
+                set slow [eco_column_worst $slices $figures SS]
+                set fast [eco_column_worst $slices $figures FF]
+                puts [format "eco clock: column %d, %d buffers from the %s to %s: worst %.1f ps at SS, %.1f ps at FF" \
+                    $column [expr {[llength $done] / 2}] $order $flavour $slow $fast]
+                if {$fast <= $fast_bound && $slow < [lindex $best 2] - $eco_trim_allowance} {
+                    set best [list $flavour [dict keys $done] $slow $fast]
+                }
+            }
+            foreach {name master} $done {
+                replace_cell [get_cells $name] $master
+            }
+        }
+        lassign $best flavour names slow fast
+        set count [llength $names]
+        foreach name $names {
+            set master [get_property [get_cells $name] ref_name]
+            regsub {_L$} $master _$flavour swapped
+            replace_cell [get_cells $name] $swapped
+            incr swaps
+        }
+        if {[llength $held]} {
+            set_dont_touch [get_cells $held]
+        }
+        puts [format "eco clock: column %d trimmed by %d buffers to %s: worst %.1f to %.1f ps at SS, %.1f to %.1f ps at FF" \
+            $column $count [expr {$count ? $flavour : "none"}] $start_slow $slow $start_fast $fast]
+    }
+    puts "eco clock: $swaps threshold swaps in the slice branches"
 }

@@ -102,6 +102,14 @@ if {[file exists $flow_root/flow/$level/eco_clock.tcl]} {
         lassign [time_extracted balanced] setup hold
         eco_clock_report
     }
+    # A level's script may trim the balance by threshold swaps, which keep every place and wire
+    if {[llength [info procs eco_clock_trim]]} {
+        eco_clock_trim
+        set setup [worst_slack -max]
+        set hold [worst_slack -min]
+        puts [format "eco: trimmed setup %.1f ps, hold %.1f ps" $setup $hold]
+        eco_clock_report
+    }
 }
 
 # Repair transitions and loads that the extraction puts within a margin of their limits
