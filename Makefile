@@ -11,6 +11,7 @@ include tools/tools.mk
 include flow/flow.mk
 include tools/checks.mk
 include eco/eco.mk
+include flow/handoff.mk
 include model/model.mk
 
 .PHONY: help ci check-lock check-bench check-early check-eco-configs signoff

@@ -103,3 +103,12 @@ reason = "the batch state takes only IDLE, FLUSH_WAIT and FETCH from reset, so n
 module = "ptw_invalidate_tracker"
 text = ["default: begin"]
 reason = "each tracker entry takes only its five states from reset, so no input reaches the three unused codes of its three bits; the default frees the entry"
+
+# Hand-off views of the testchip revision, committed under handoff/ and written again by make handoff-views
+[[rebuilt]]
+committed = "handoff/testchip/ptw_func.sdc"
+built = "$build/handoff/testchip/ptw_func.sdc"
+
+[[rebuilt]]
+committed = "handoff/testchip/ptw_shift.sdc"
+built = "$build/handoff/testchip/ptw_shift.sdc"

@@ -54,3 +54,28 @@ reason = "scan flops are swapped in and stitched by the layout flow"
 what = "unread_input"
 names = ["fill_tag[3]", "test_mode"]
 reason = "fill_tag[3] is reserved and always 0, because a slice has eight outstanding-line entries; an assertion checks it. test_mode is the plan's scan port, and the slice has no logic that differs in test mode, since its clock gates take scan_en."
+
+# Hand-off views of the testchip revision, committed under handoff/ and written again by make handoff-views
+[[rebuilt]]
+committed = "handoff/testchip/ptw_slice.lef"
+built = "$build/handoff/testchip/ptw_slice.lef"
+
+[[rebuilt]]
+committed = "handoff/testchip/ptw_slice_slow.lib"
+built = "$build/handoff/testchip/ptw_slice_slow.lib"
+
+[[rebuilt]]
+committed = "handoff/testchip/ptw_slice_typical.lib"
+built = "$build/handoff/testchip/ptw_slice_typical.lib"
+
+[[rebuilt]]
+committed = "handoff/testchip/ptw_slice_fast.lib"
+built = "$build/handoff/testchip/ptw_slice_fast.lib"
+
+[[rebuilt]]
+committed = "handoff/testchip/ptw_slice_func.sdc"
+built = "$build/handoff/testchip/ptw_slice_func.sdc"
+
+[[rebuilt]]
+committed = "handoff/testchip/ptw_slice_shift.sdc"
+built = "$build/handoff/testchip/ptw_slice_shift.sdc"
