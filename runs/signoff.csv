@@ -27,3 +27,17 @@ ptw_slice,setup_slack_ns,0.09519
 ptw_slice,synth_cells,23499
 ptw_slice,timed_endpoints,33216
 ptw_slice,wire_length_um,338726
+ptw_slice_eco,bench_level_step_cycles,4
+ptw_slice_eco,bench_warm_batch_cycles,35
+ptw_slice_eco,cell_area_um2,5556.98
+ptw_slice_eco,core_area_um2,17016
+ptw_slice_eco,die_area_um2,17016
+ptw_slice_eco,excepted_endpoints,0
+ptw_slice_eco,exceptions,4
+ptw_slice_eco,hold_slack_ns,0.004699
+ptw_slice_eco,period_ns,1.25
+ptw_slice_eco,power_mw,31.2591
+ptw_slice_eco,setup_slack_ns,0.09505
+ptw_slice_eco,synth_cells,23499
+ptw_slice_eco,timed_endpoints,33216
+ptw_slice_eco,wire_length_um,338718
