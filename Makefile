@@ -19,7 +19,8 @@ include model/model.mk
 help:
 	@echo "make ci          checks that run on every landing"
 	@echo "make model       protocol models (outside CI)"
-	@echo "make signoff     every level from RTL to GDS, then the sign-off runs"
+	@echo "make signoff     both revisions from RTL to GDS, then the sign-off runs and own checks"
+	@echo "make handoff     the hand-off files of both revisions under build/handoff"
 
 # Landing checks
 ci: check-lock check-bench ci-flow ci-equivalence ci-floorplan-check ci-floorplan-check-fails check-early ci-own check-eco-configs
@@ -45,13 +46,18 @@ check-eco-configs: check-eco-limits check-eco-limits-fails check-eco-compare-fai
 ci-own: check-reset-x check-reset-x-fails check-scan-fails check-limits-fails check-queue-overflow-fails \
 	check-inside check-inside-fails
 
-# Every level from RTL to GDS, then sign-off and the project's own checks
+# Both revisions from RTL to GDS, their hand-off views, then sign-off and the project's own checks
 # Each step runs even when an earlier sign-off run fails, and the target fails at the end.
 signoff:
 	$(MAKE) final-slice views-slice
 	$(MAKE) final-top
+	$(MAKE) eco
+	$(MAKE) handoff-views
 	status=0; \
 	signoff run signoff/ptw_slice.toml || status=1; \
 	signoff run signoff/ptw.toml || status=1; \
+	signoff run signoff/ptw_slice_eco.toml || status=1; \
+	signoff run signoff/ptw_eco.toml || status=1; \
 	$(MAKE) own-checks || status=1; \
+	$(MAKE) own-checks-eco || status=1; \
 	exit $$status

@@ -125,3 +125,15 @@ check-eco-flat-timing:
 		--mode func=constraints/ptw_func.sdc --mode shift=constraints/ptw_shift.sdc --corners $(ECO_CORNERS) \
 		--extra-sdc $(ECO_MARGINS) --work $(CHECKS_BUILD)/eco_flat_timing --misfit '$(CHECK_TIMER_MISFIT)' \
 		--timer "$(CHECK_TIMER)" --jobs 1
+
+# The project's own checks of the production revision, on its layouts and sign-off's extraction of them
+# Flat timing runs with the production margins; the RTL checks are those of the test-chip revision, whose RTL
+# is the same.
+ECO_CHECK_VARS = CHECK_SLICE_NETLIST=$(ECO_SLICE_BUILD)/final/ptw_slice.v CHECK_TOP_NETLIST=$(ECO_TOP_BUILD)/final/ptw.v \
+	CHECK_SLICE_DEF=$(ECO_SLICE_BUILD)/final/ptw_slice.def CHECK_TOP_DEF=$(ECO_TOP_BUILD)/final/ptw.def \
+	SIGNOFF_SLICE_OUT=$(SIGNOFF_SLICE_ECO_OUT) SIGNOFF_TOP_OUT=$(SIGNOFF_TOP_ECO_OUT) CHECKS_BUILD=build/checks_eco
+
+.PHONY: own-checks-eco
+own-checks-eco:
+	$(MAKE) --no-print-directory check-scan check-skew check-limits check-clock-transitions $(ECO_CHECK_VARS)
+	$(MAKE) --no-print-directory check-eco-flat-timing check-eco-compare CHECKS_BUILD=build/checks_eco
