@@ -306,3 +306,35 @@ check-limits-fails:
 	$(call expect_failure,$(CHECKS_PYTHON) scripts/own/design_limits.py --limits $(CHECK_LIMITS) \
 		--level ptw_slice tests/cases/own/limits_over/ptw_slice.def $(CHECKS_BUILD)/fails/limits_over/ptw_slice.v,\
 		$(CHECKS_BUILD)/fails/limits_over.log,^FAIL design limits: 5 misses)
+
+# Production netlists against the test-chip netlists, each level in every mode
+ECO_EQUIVALENCE_BUILD ?= $(CHECKS_BUILD)/eco_equivalence
+ECO_EQUIVALENCE_SLICE_TESTCHIP ?= $(SLICE_BUILD)/final/ptw_slice.v
+ECO_EQUIVALENCE_SLICE_PRODUCTION ?= $(ECO_SLICE_BUILD)/final/ptw_slice.v
+ECO_EQUIVALENCE_TOP_TESTCHIP ?= $(TOP_BUILD)/final/ptw.v
+ECO_EQUIVALENCE_TOP_PRODUCTION ?= $(ECO_TOP_BUILD)/final/ptw.v
+
+.PHONY: check-eco-equivalence check-eco-equivalence-slice check-eco-equivalence-fails
+
+# The top's proof takes the slices as boxes, so it stands on the slice's proof, which runs first.
+check-eco-equivalence: check-eco-equivalence-slice
+	$(call eco_equivalence_check,ptw,$(ECO_EQUIVALENCE_BUILD)/ptw,$(ECO_EQUIVALENCE_TOP_TESTCHIP),\
+		$(ECO_EQUIVALENCE_TOP_PRODUCTION),clk reg_clk,$(ECO_EQUIVALENCE_SLICE_TESTCHIP),$(ECO_EQUIVALENCE_SLICE_PRODUCTION))
+
+check-eco-equivalence-slice:
+	$(call eco_equivalence_check,ptw_slice,$(ECO_EQUIVALENCE_BUILD)/ptw_slice,$(ECO_EQUIVALENCE_SLICE_TESTCHIP),\
+		$(ECO_EQUIVALENCE_SLICE_PRODUCTION),clk,,)
+
+# The production slice with one AND gate turned into an OR gate
+ECO_EQUIVALENCE_CASE = $(ECO_EQUIVALENCE_BUILD)/gate_changed
+
+check-eco-equivalence-fails:
+	rm -rf $(ECO_EQUIVALENCE_CASE)
+	mkdir -p $(ECO_EQUIVALENCE_CASE)
+	sed -f tests/cases/own/eco_equivalence_gate_changed.sed $(ECO_EQUIVALENCE_SLICE_PRODUCTION) \
+		> $(ECO_EQUIVALENCE_CASE)/ptw_slice.v
+	grep -q '^ *OR2x2_ASAP7_75t_R _24264_ (' $(ECO_EQUIVALENCE_CASE)/ptw_slice.v \
+		|| { echo "the case found no gate to change"; exit 1; }
+	$(call expect_failure,$(MAKE) --no-print-directory check-eco-equivalence-slice \
+		ECO_EQUIVALENCE_SLICE_PRODUCTION=$(ECO_EQUIVALENCE_CASE)/ptw_slice.v ECO_EQUIVALENCE_BUILD=$(ECO_EQUIVALENCE_CASE),\
+		$(ECO_EQUIVALENCE_CASE).log,^FAIL eco equivalence: ptw_slice not equivalent)

@@ -43,6 +43,42 @@ define equivalence_check
 		|| { tail -n 30 check.log; echo "$(1): equivalence not proved, see $(2)/equivalence/check.log"; exit 1; }
 	tail -n 5 $(2)/equivalence/check.log
 endef
+
+# Equivalence of the two revisions' netlists of one level: top, work folder, test-chip netlist, production netlist,
+# clocks, and the test-chip and production netlists of a hardened block inside the level
+# A hardened block is read as a box of its ports, taken from the head of its own netlist, and the SRAMs are boxes
+# by their Liberty views. The pass must name no held input, because the job holds none.
+eco_block_box = { echo '(* blackbox *)' && sed -n -e '1,/);$$/p' -e '/^ *\(input\|output\|inout\) /p' $(1) && echo endmodule; }
+eco_report_counts = python3 -B -c 'import json; r = json.load(open("report.json")); c = r["counted"]; \
+	print("%d registers paired, %d outputs and %d box pins compared" \
+	% (r["registers"]["paired"], c["outputs_compared"], c["box_pins_compared"]))'
+define eco_equivalence_check
+	rm -rf $(2)
+	mkdir -p $(2)/inputs
+	cp $(3) $(2)/inputs/testchip.v
+	cp $(4) $(2)/inputs/production.v
+	$(if $(6),$(call eco_block_box,$(6)) > $(2)/inputs/testchip_blocks.v)
+	$(if $(7),$(call eco_block_box,$(7)) > $(2)/inputs/production_blocks.v)
+	sed -e "s|TESTCHIP|'inputs/testchip.v'$(if $(6),$(comma) 'inputs/testchip_blocks.v')|" \
+		-e "s|PRODUCTION|'inputs/production.v'$(if $(7),$(comma) 'inputs/production_blocks.v')|" \
+		-e 's|TOP|$(1)|g' -e "s|LIBRARIES|'$(subst $(space),'$(comma) ',$(EQUIVALENCE_LIBS))'|" \
+		-e 's|CLOCKS|$(subst $(space),$(comma) ,$(strip $(5)))|' -e 's|THREADS|$(CHECKS_THREADS)|' \
+		tools/eco_equivalence.yaml > $(2)/job.yaml
+	cd $$(realpath $(2)) && { eqcheck --config job.yaml > check.log 2>&1; status=$$?; \
+		tail -n 3 check.log | sed 's/^\[[^]]*\] \[[a-z]*\] //'; \
+		case $$status in \
+		0) ;; \
+		1) echo "FAIL eco equivalence: $(1) not equivalent, see $(2)/check.log"; exit 1 ;; \
+		2) echo "FAIL eco equivalence: $(1) undecided (exit 2), see $(2)/check.log"; exit 1 ;; \
+		*) echo "FAIL eco equivalence: $(1) could not run (exit $$status), see $(2)/check.log"; exit 1 ;; \
+		esac; \
+		grep -q 'Verdict: EQUIVALENT (exit 0): .*mode strict, register by register' check.log \
+			|| { echo "FAIL eco equivalence: $(1) passed without a strict claim"; exit 1; }; \
+		! grep -q 'Verdict: .*inputs held' check.log \
+			|| { echo "FAIL eco equivalence: $(1) passed with inputs held"; exit 1; }; \
+		counts=$$($(eco_report_counts)) || { echo "FAIL eco equivalence: $(1) no counts in its report"; exit 1; }; \
+		echo "PASS eco equivalence: $(1) production netlist equals the test-chip netlist, $$counts"; }
+endef
 comma := ,
 empty :=
 space := $(empty) $(empty)
