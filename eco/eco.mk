@@ -136,4 +136,4 @@ ECO_CHECK_VARS = CHECK_SLICE_NETLIST=$(ECO_SLICE_BUILD)/final/ptw_slice.v CHECK_
 .PHONY: own-checks-eco
 own-checks-eco:
 	$(MAKE) --no-print-directory check-scan check-skew check-limits check-clock-transitions $(ECO_CHECK_VARS)
-	$(MAKE) --no-print-directory check-eco-flat-timing check-eco-compare CHECKS_BUILD=build/checks_eco
+	$(MAKE) --no-print-directory check-eco-flat-timing check-eco-compare check-eco-equivalence check-eco-equivalence-fails CHECKS_BUILD=build/checks_eco
