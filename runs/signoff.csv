@@ -1,18 +1,19 @@
 name,figure,value
-ptw,bench_warm_batch_cycles,38
-ptw,cell_area_um2,16582.3
-ptw,core_area_um2,65828.6
-ptw,die_area_um2,212262
+ptw,bench_level_step_cycles,4
+ptw,bench_warm_batch_cycles,35
+ptw,cell_area_um2,16410.8
+ptw,core_area_um2,73355.8
+ptw,die_area_um2,221362
 ptw,excepted_endpoints,772
 ptw,exceptions,16
-ptw,hold_slack_ns,0.010124
+ptw,hold_slack_ns,0.010079
 ptw,max_delays_ns,1.25
 ptw,period_ns,1.25
-ptw,power_mw,263.283
-ptw,setup_slack_ns,0.058378
+ptw,power_mw,260.864
+ptw,setup_slack_ns,0.091575
 ptw,synth_cells,46126
 ptw,timed_endpoints,90418
-ptw,wire_length_um,2.04059e+06
+ptw,wire_length_um,2.10784e+06
 ptw_slice,bench_level_step_cycles,4
 ptw_slice,bench_warm_batch_cycles,35
 ptw_slice,cell_area_um2,5555.85
