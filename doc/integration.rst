@@ -1,7 +1,7 @@
 Chilwa-PTW integration notes
 ============================
 
-``ptw`` is a hard block of 738.61 x 295.65 um that sits in the strip along one
+``ptw`` is a hard block of 738.61 x 299.70 um that sits in the strip along one
 DDR5-6400 channel controller, with its wide ports on the long north edge facing
 that controller. A CXL memory-expander controller places four instances, one
 per channel. The instances share nothing: each has its own clocks, resets,
@@ -159,7 +159,7 @@ Pins
        channel controller's order (1,966 pins)
    * - west
      - ``reg_clk``, ``reg_rst_n``, the register port, ``scan_en``,
-       ``test_mode``, ``scan_in`` and ``scan_out`` (395 pins), within the 100 um
+       ``test_mode``, ``scan_in`` and ``scan_out`` (395 pins), within the 102 um
        of the top's spine
    * - east, south
      - none
@@ -184,7 +184,7 @@ Hand-off
 
 The block is delivered in two revisions: the test-chip revision, and the
 production revision with the ECO margins of hold uncertainty and transition.
-Each comes with GDS, LEF, Liberty, netlist, SPEF and SDC views, and the
-production revision with the count of instances that its ECO changed. Both
-revisions have the same pins, SRAMs, power grid and clock tree, so you can
-exchange one for the other without changing the chip's floorplan.
+Both have the same pins, SRAMs, power grid and clock tree, so you can
+exchange one for the other without changing the chip's floorplan. The files
+of each revision, the ECO's count and the figures of both are in the hand-off
+notes (``doc/handoff.rst``).
