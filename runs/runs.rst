@@ -227,6 +227,42 @@ standard-cell area of the level's own logic.
      - 214 edges over the reserve
      - 0 (router); sign-off DRC not run
      - 16,411
+   * - `test-chip-release`_ (5e2760b, a963e73)
+     - ptw_slice
+     - GDS, whole run at 5e2760b and release run at a963e73: SIGNOFF PASS
+     - +95.2
+     - 0
+     - +10.2 (FF)
+     - 
+     - 0 (sign-off DRC)
+     - 5,556
+   * - `test-chip-release`_ (a963e73, 55d88e0)
+     - ptw
+     - GDS, slice branches trimmed; record run of eight checks passed; release run at 55d88e0 unfinished
+     - +91.6
+     - 0
+     - +10.1 (FF)
+     - 214 edges over the reserve
+     - 0 (sign-off DRC and routing)
+     - 16,411
+   * - `test-chip-release`_ (a963e73, 2910192)
+     - ptw_slice_eco
+     - production ECO, whole run and release run: SIGNOFF PASS
+     - +95.1
+     - 0
+     - +4.7 (FF, 10 ps uncertainty)
+     - 
+     - 0 (sign-off DRC)
+     - 5,557
+   * - `test-chip-release`_ (2910192)
+     - ptw_eco
+     - production ECO, partial run stopped after seven checks passed
+     - 
+     - 0
+     - +5.1 (FF, 10 ps uncertainty)
+     - 
+     - not run
+     - 16,411
 
 .. _synthesis-walkers: synthesis-walkers.rst
 .. _first-placement: first-placement.rst
@@ -241,3 +277,4 @@ standard-cell area of the level's own logic.
 .. _top-clock-balance: top-clock-balance.rst
 .. _whole-runs-569cd92: whole-runs-569cd92.rst
 .. _test-chip-closure: test-chip-closure.rst
+.. _test-chip-release: test-chip-release.rst

@@ -19,86 +19,104 @@ keeps the review findings and what covers each, and
 
 ## Status
 
-This is the test-chip revision, the layout from which the production ECO
-starts. Since the whole runs at commit 29a5e70 it has a four-cycle level loop,
-a 2.46:1 outline and a clock trunk within the clock transition limit
-(`runs/test-chip-closure.rst`). The slice's whole sign-off run at commit
-9503aab gave SIGNOFF PASS (28 checks), and its release run at the same commit
-SIGNOFF PASS (29 checks). The top's whole run at commit c2c0dbd was
-killed by the machine running out of memory after 9 minutes, later partial
-runs were lost when the disk filled with build folders, and the top has
-been judged since only by a partial run of 18 checks on the
-same layout, which passed; so the design is not signed off at the top and the
-top's release run has not been made. The RTL is frozen again at commit 6f3c400:
-after it, an RTL change needs a reason from a report, a review or a failing
-test, named in its commit message. The two RTL changes after the first freeze
-(dc141c5) are the four-cycle level loop (165f5f1), for the requirements' level
-step of 4 cycles, and the write buffer fix (6f3c400), for a lost tombstone
-that the pipeline protocol model found.
+The design has two revisions. The test-chip revision is the closed layout,
+held to the specification's own bars. The production revision is an ECO on
+its final databases with the margins from test-chip correlation: hold at
+10 ps of uncertainty and at most 110 ps of data transition. The RTL is frozen
+at commit 6f3c400. The hand-off of both revisions, with the integration notes,
+is described in [doc/handoff.rst](doc/handoff.rst). The runs of this state
+are recorded in `runs/test-chip-release.rst`.
 
 | item | state |
 |---|---|
-| specification, review table, protocol models | written; both models pass (`make model`), brought to the four-cycle loop |
-| RTL of both levels | complete and frozen at 6f3c400; 23,499 slice cells and about 46,100 top cells after synthesis |
+| specification, review table, protocol models | written; both models pass (`make model`) |
+| RTL of both levels | complete and frozen at 6f3c400; 23,499 slice cells and 46,126 top cells after synthesis |
 | testbench | twelve runs, all passing at both levels; a level step of 4 cycles and a warm batch of 35 cycles |
-| layout of both levels | routed, filled, GDS; slice 176.04 x 96.66 um, die 738.61 x 299.70 um |
-| sign-off, slice | whole run at 9503aab: SIGNOFF PASS (28 checks); `--release` run at 9503aab: SIGNOFF PASS (29 checks, record among them) |
-| sign-off, top | whole run not finished; partial run at 9503aab: 18 checks pass (bench, gatesim, coverage, mutants, equivalence, rtl, structure, crossings, placement, macros, grid, power, ir, corners, parasitics, slack, electrical, size); routing, drc, lvs, clocks, sdc, constrained, exceptions, levels and goals not run |
-| project checks | scan shift, reset unknowns, flat timing and limits pass; skew misses the split between top registers and slices at SS by 0.7 ps (30.7 of 30; 40.3 ps across the hierarchy, of 100); clock transitions pass (worst 67.4 ps at SS) and the bench with probes inside the RTL passes (own checks at 9503aab on the same layout) |
-| production revision | ECO scripts, configurations and checks; tried on this layout (e8d588a) with partial runs only: 584 instances changed in all, slice transition 103.4 ps, hold at 10 ps uncertainty +4.7 ps slice and +5.1 ps top (FF); no whole or release run |
+| test-chip layout | slice 176.04 x 96.66 um, die 738.61 x 299.70 um; the top's slice clock branches trimmed by threshold swaps (5e2760b) |
+| test-chip sign-off, slice | whole run at 5e2760b: SIGNOFF PASS (28 checks); `--release` run at a963e73: SIGNOFF PASS (30 checks, rebuilt and record among them) |
+| test-chip sign-off, top | `--release` run at 55d88e0 not finished at landing (started at 06:11 UTC, every check it had reached had passed, drc and lvs among them); a partial run with `--record` at a963e73 passed the eight checks that give the record's figures, routing among them |
+| production layout | ECO on the test-chip databases: 61 of 33,888 slice instances and 96 of 108,202 top instances changed, 584 in all with the slice counted eight times; largest move 1.91 um |
+| production sign-off, slice | whole run at a963e73: SIGNOFF PASS (30 checks, frozen among them); `--release` run at 2910192: SIGNOFF PASS (31 checks) |
+| production sign-off, top | not run whole: a partial run at 2910192 passed size, frozen, bench, placement, power, electrical and slack and was stopped to give the test-chip top's release run the machine; routing, DRC, LVS and the constraint audits are not run |
+| project checks, test-chip | all pass (`make own-checks`): scan shift, reset unknowns, flat timing, skew and its split, limits, clock transitions and the probes inside the RTL |
+| project checks, production | all pass (`make own-checks-eco`): flat timing at 10 ps of hold uncertainty, skew, limits, clock transitions, scan shift, the revision-pair comparison and the equivalence of each production netlist with the test-chip one |
+| hand-off | views, constraints and change lists of both revisions committed under `handoff/` and held to the built ones by sign-off's rebuilt check; `make handoff` builds the rest |
+| release 1.0 | not tagged: the production top's whole and release runs are still to come |
 
 Open:
 
-- the top's whole sign-off run and its release run;
-- the skew between the top's registers and the slices at SS, 30.7 ps against the plan's split of 30 ps (`signoff/pending`);
-- the production revision's whole and release runs, the hand-off and release 1.0.
+- the test-chip top's release run: it needs about 3.5 h alone, since sign-off's runner takes the top's timing
+  audits one at a time;
+- the production top's sign-off: a run that writes its record (whole with `--record`, or the eight checks
+  that give the figures), then its release run; with it, release 1.0 (`doc/release.rst`, tag `v1.0`);
+- `make signoff` on a clean clone, timed;
+- the weaknesses below and in `runs/test-chip-release.rst`.
 
 Weaknesses that no test at the ports reaches are listed in
-[doc/design_review.rst](doc/design_review.rst) and
-`runs/test-chip-closure.rst`. In the slice's whole run at 9503aab, two
-mutants of the main draw and four of the control draw survive. The predictor
-hash bit of the shared next-line fold trains and reads one relabelled entry
-consistently, and the issue arbiter's reset value and its pointer on idle
-cycles change only an issue order that the interface leaves free. An install
-forced on for an entry allocated in the flush cycle cannot be reached at the
-ports, since a flush follows the write arbiter's last leaf record. The merge
-gate and bank 0's read enable held on only spend power; the project's own
-simulation with probes inside the RTL (`make check-inside`) catches them and a
-context's clock gate held open, since sign-off's bench may not look inside the
-design. The victims run reaches the third victim rule at only some offsets and
-the write-buffer sweep its superseding case at one, so the inside check fails
-if either count is zero.
+[doc/design_review.rst](doc/design_review.rst) and in the run records. In
+the slice's runs, two mutants of the main draw and five of the control draw
+survive. The predictor hash bit of the shared next-line fold trains and reads
+one relabelled entry consistently, and the issue arbiter's reset value and its
+pointer on idle cycles change only an issue order that the interface leaves
+free. An install forced on for an entry allocated in the flush cycle cannot be
+reached at the ports, since a flush follows the write arbiter's last leaf
+record. The merge gate and bank 0's read enable held on only spend power; the
+project's own simulation with probes inside the RTL (`make check-inside`)
+catches them and a context's clock gate held open, since sign-off's bench may
+not look inside the design. The write buffer's key compare of its second entry
+(mutant 91) cannot change a port: the second entry is only filled while the
+first holds a write, and no leaf writes back until the buffer is empty, which
+a scratch proof over the bank and a count over all twelve bench runs showed. The victims run
+reaches the third victim rule at only some offsets and the write-buffer sweep
+its superseding case at one, so the inside check fails if either count is
+zero. The buffer's second entry is used only in the victims run.
 
 ## Targets and results
 
-The slice's figures come from its whole sign-off run at 9503aab, the
-top's from the partial run at 9503aab (the same layout as c2c0dbd) and the
-project's checks in the same clone (`runs/test-chip-closure.rst`).
+Test-chip revision. The slice's figures come from its release run at
+a963e73. The top's come from partial runs on the layout of 5e2760b: slack,
+electrical and parasitics at ace9361, and bench, size, placement, power,
+routing, constrained and exceptions at a963e73 (a partial run with `--record`, 130 min), with the
+project's checks on that extraction (`runs/test-chip-release.rst`).
 
 | target | limit | ptw_slice | ptw |
 |---|---|---|---|
 | setup, func, SS, 35 ps uncertainty, 5% OCV | >= 0 | +95.2 ps | +91.6 ps |
-| hold at SS, TT and FF, 5 ps uncertainty | >= 0 | +10.2 ps (FF) | +10.1 ps (FF) |
+| hold at SS / TT / FF, 5 ps uncertainty | >= 0 | +18.9 / +16.4 / +10.2 ps | +24.2 / +14.6 / +10.1 ps |
 | setup in shift | >= 0 | +5.62 ns | +460.0 ps (the reset synchronizers' 1.25 ns bound) |
-| flat timing across the hierarchy, setup / hold | >= 0 | | +44.8 ps (func SS) / +10.1 ps (FF), all 81,583 registers clocked |
-| data transition | 160 ps | 145.7 ps | 108.4 ps |
-| clock transition, every clock network pin at SS, TT, FF | 80 ps | 62.5 ps (SS), 54.1 (TT), 52.6 (FF) | 67.4 ps (SS), 59.5 (TT), 56.6 (FF) |
-| clock slew at registers (typical) | 60 ps | 30.6 ps | not run (clocks check) |
-| skew across the hierarchy | 100 ps | 26.8 ps inside a slice (40) | 40.3 ps (SS); 30.7 ps top to slice (30, missed); 13.4 ps between slice clock pins (30) |
+| flat timing across the hierarchy, setup / hold | >= 0 | | +48.8 ps (func SS) / +10.1 ps (FF), all 81,583 registers clocked |
+| data transition, SS / TT / FF | 160 ps | 145.7 / 97.0 / 81.7 ps | 108.4 / 94.4 / 90.8 ps |
+| clock transition, every clock network pin | 80 ps | 62.5 ps (SS) | 67.4 ps (SS) |
+| clock slew at registers (typical) | 60 ps | 30.6 ps | not run at this layout (clocks check) |
+| skew | 100 ps across the hierarchy | 27.0 ps inside a slice (40) | 40.3 ps (SS); 22.8 ps top to slice (30); 11.9 ps between slice clock pins (30) |
 | slice utilization, routed | 53% | 53.3% | |
 | die area | 17,200 um2 slice, 222,000 um2 top | 17,016 um2 | 221,362 um2 |
 | die aspect | 2.4 to 2.6 | | 2.465 |
 | SLVT share of cells | 25% | 3.8% | 19.1% |
 | hold buffers, share of cell area | 10% | 5.8% | 2.9% |
 | scan chain length | 600 flops | 526 | 564 |
-| static IR drop | 0.6% slice, 2.4% top | 0.42% | 0.69% VDD, 0.69% VSS |
+| static IR drop | 0.6% slice, 2.4% top | 0.42% | 0.69% (9503aab's partial run) |
 | power at TT on the workload | | 31.3 mW | 260.9 mW |
-| DRC and LVS | clean | pass | not run at this layout |
+| DRC and LVS | clean | pass | pass (drc 3 of 3, lvs 7 of 7 in the release run at 55d88e0) |
 | resident level step | 4 cycles | 4 | 4 |
 | warm batch of 32 four-level walks | 48 cycles | 35 | 35 |
-| cells after synthesis | 1.5 x 44,000 slice, 1.5 x 92,000 top | 23,499 | 46,126 (46,091 own logic) |
-| mutants caught, all / control | 85% / 70% | 93.3% / 80% | 93.3% / 95% |
-| line and branch coverage | 90% | 100% / 100% | 100% / 100% |
+| cells after synthesis | 1.5 x 44,000 slice, 1.5 x 92,000 top | 23,499 | 46,126 |
+| mutants caught, all / control | 85% / 70% | 93.3% / 75% | 93.3% / 95% (9503aab's partial run) |
+| line and branch coverage | 90% | 100% / 100% | 100% / 100% (9503aab's partial run) |
+
+Production revision: the same bars but hold at 10 ps of uncertainty and at
+most 110 ps of data transition. The slice's figures come from its release run
+at 2910192, the top's from a partial run at 2910192 stopped after size, frozen, bench, placement, power, electrical and slack had passed, and from the project's checks on its extraction.
+
+| target | limit | ptw_slice | ptw |
+|---|---|---|---|
+| setup, func, SS | >= 0 | +95.1 ps | +45.5 ps (flat timing) |
+| hold at SS / TT / FF, 10 ps uncertainty | >= 0 | +13.9 / +11.4 / +4.7 ps | +19.2 / +9.6 / +5.1 ps |
+| data transition, SS / TT / FF | 110 ps | 103.4 / 84.0 / 74.9 ps | 108.4 ps (SS) |
+| instances changed by the ECO | 4% of each master | 61 of 33,888 (0.18%) | 96 of 108,202 (0.09%) |
+| largest move | 5 um | 1.91 um | 0 um |
+| SLVT share / hold buffers | 25% / 10% | 3.9% / 5.84% | 19.1% / 2.87% |
+| DRC and LVS | clean | pass | not run |
 
 The IR figures rest on typical-only SRAM views and the SRAMs' power on what
 their views state, so both are estimates. The top's own figures for hold,
@@ -124,20 +142,21 @@ runs.
 | target | what it does |
 |---|---|
 | `make model` | the two protocol models (needs the Debian package rumur; outside CI) |
-| `make signoff` | both levels from RTL to GDS, the sign-off runs and the project's own checks |
-| `make final-slice views-slice`, `make final-top` | a level to GDS |
-| `make own-checks` | scan shift, reset unknowns, flat timing, skew, limits and clock transitions on the final layouts and sign-off's extraction, and the bench with probes inside the RTL (about 8 minutes) |
-| `make eco` | the production revision from the test-chip revision's final layouts |
+| `make signoff` | both revisions from RTL to GDS, their hand-off views, the four sign-off runs and the project's own checks of both revisions |
+| `make final-slice views-slice`, `make final-top` | the test-chip revision's levels to GDS |
+| `make eco` | the production revision from the test-chip revision's final layouts (about 5 minutes) |
+| `make handoff-views`, `make handoff` | the committed hand-off views, and every hand-off file with its checksums, under `build/handoff` |
+| `make own-checks` | scan shift, reset unknowns, flat timing, skew, limits and clock transitions on the test-chip layouts and sign-off's extraction, and the bench with probes inside the RTL (about 3 to 8 minutes) |
+| `make own-checks-eco` | the same layout checks on the production revision, flat timing with its margins, the revision-pair comparison and the netlist equivalence of the two revisions |
 
-`make signoff` run times, on a clean clone beside partial runs: both levels
-from RTL to GDS 5 minutes (289 s at c2c0dbd), the slice's whole sign-off run
-15 to 20 minutes (17 min 15 s at c2c0dbd), the top's about 2 h 30 min (2 h
-24 min at 29a5e70; its constraint and clock audit runs over an hour on one
-core), and the project's own checks about 8 minutes. The whole target
-therefore takes about 3 hours. A whole run of the top at `-j 8` compiles
-several simulations of the whole design at once and needs most of a 48 GB
-machine: the run at c2c0dbd, beside other runs, was killed when memory ran
-out.
+`make signoff` has not been run whole on a clean clone since it came to cover
+both revisions. From its parts: both revisions from RTL to GDS about
+10 minutes, each slice's whole sign-off run 18 to 23 minutes, each top's
+about 2 h 30 min (its timing audits take about an hour each on one core), and
+the own checks about 10 minutes, so about 5 h 30 min in all. A whole run of
+the top at `-j 8` needs most of a 48 GB machine, and a second top run beside
+it makes the runner take the timing audits one at a time: run them one after
+the other.
 
 `build/` holds every result and is never committed. Make it a link to a folder
 with room; the top's runs need several GB. Layout results repeat exactly at
@@ -172,6 +191,7 @@ The project needs these installed tools:
 | `scripts/` | the floorplan check and the project's own sign-off scripts |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `eco/` | the production ECO: one script per master and its make include |
+| `handoff/` | the hand-off views, constraints and change lists of both revisions, generated by `make handoff-views` |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `doc/` | specification, integration notes, review table, protocol models, checks |
 | `tools/` | everything that names a particular tool |
