@@ -4,6 +4,7 @@ ptw,bench_warm_batch_cycles,35
 ptw,cell_area_um2,16410.8
 ptw,core_area_um2,73355.8
 ptw,die_area_um2,221362
+ptw,die_aspect,2.4645
 ptw,excepted_endpoints,772
 ptw,exceptions,16
 ptw,hold_slack_ns,0.010079
