@@ -238,7 +238,7 @@ standard-cell area of the level's own logic.
      - 5,556
    * - `test-chip-release`_ (a963e73, 55d88e0)
      - ptw
-     - GDS, slice branches trimmed; record run of eight checks passed; release run at 55d88e0 unfinished
+     - GDS, slice branches trimmed; record run of eight checks passed; release run at 55d88e0: SIGNOFF FAIL on record alone (30 passed)
      - +91.6
      - 0
      - +10.1 (FF)

@@ -246,3 +246,27 @@ Weaknesses
   checksum with the same layout.
 - Sign-off's runner at the top takes its timing audits one at a time, about
   an hour each, when a second run shares the machine.
+
+Top release run
+---------------
+
+The test-chip top's release run at 55d88e0 (``-j 8``, the machine to itself)
+took 2 h 29 min and passed every check but the record's comparison:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 3280 s
+   PASS  lvs          7 of 7 items passed, 3565 s
+   PASS  slack        36 of 36 items passed (setup +91.6 ps; hold SS +24.2, TT +14.6, FF +10.1 ps)
+   PASS  clocks       16 of 16 items passed (clock slew 26.1 ps, latency 553.4 ps at SS)
+   PASS  routing      6 of 6 items passed
+   FAIL  record       16 of 17 items passed
+         fail listed: 1 figures are not in runs/signoff.csv (--record writes them): die_aspect
+   SIGNOFF FAIL ptw (not signed off): 30 passed; failed: record; not applicable: frozen, antenna, faults
+
+The aspect ratio is a goal figure, which only the goals check gives, and the
+partial run that renewed the record had left that check out. A partial run
+of placement, bench and goals with ``--record`` at 55d88e0 then wrote
+``die_aspect`` 2.4645 (the other figures it gives were unchanged). The
+release run is to be made again on the same layout; every other figure that
+it compares already matches the record.

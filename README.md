@@ -34,7 +34,7 @@ are recorded in `runs/test-chip-release.rst`.
 | testbench | twelve runs, all passing at both levels; a level step of 4 cycles and a warm batch of 35 cycles |
 | test-chip layout | slice 176.04 x 96.66 um, die 738.61 x 299.70 um; the top's slice clock branches trimmed by threshold swaps (5e2760b) |
 | test-chip sign-off, slice | whole run at 5e2760b: SIGNOFF PASS (28 checks); `--release` run at a963e73: SIGNOFF PASS (30 checks, rebuilt and record among them) |
-| test-chip sign-off, top | `--release` run at 55d88e0 not finished at landing (started at 06:11 UTC, every check it had reached had passed, drc and lvs among them); a partial run with `--record` at a963e73 passed the eight checks that give the record's figures, routing among them |
+| test-chip sign-off, top | `--release` run at 55d88e0: SIGNOFF FAIL on the record check alone, 30 checks passed (2 h 29 min): the goal figure `die_aspect` was missing from `runs/signoff.csv`, because the partial run with `--record` at a963e73 that renewed the other 15 figures left out the goals check; a partial run of placement and goals with `--record` adds it (fdcdc15), and the release run is to be made again on the same layout |
 | production layout | ECO on the test-chip databases: 61 of 33,888 slice instances and 96 of 108,202 top instances changed, 584 in all with the slice counted eight times; largest move 1.91 um |
 | production sign-off, slice | whole run at a963e73: SIGNOFF PASS (30 checks, frozen among them); `--release` run at 2910192: SIGNOFF PASS (31 checks) |
 | production sign-off, top | not run whole: a partial run at 2910192 passed size, frozen, bench, placement, power, electrical and slack and was stopped to give the test-chip top's release run the machine; routing, DRC, LVS and the constraint audits are not run |
@@ -45,8 +45,7 @@ are recorded in `runs/test-chip-release.rst`.
 
 Open:
 
-- the test-chip top's release run: it needs about 3.5 h alone, since sign-off's runner takes the top's timing
-  audits one at a time;
+- the test-chip top's release run again, with `die_aspect` now in the record (about 2.5 h alone);
 - the production top's sign-off: a run that writes its record (whole with `--record`, or the eight checks
   that give the figures), then its release run; with it, release 1.0 (`doc/release.rst`, tag `v1.0`);
 - `make signoff` on a clean clone, timed;
@@ -74,10 +73,8 @@ zero. The buffer's second entry is used only in the victims run.
 ## Targets and results
 
 Test-chip revision. The slice's figures come from its release run at
-a963e73. The top's come from partial runs on the layout of 5e2760b: slack,
-electrical and parasitics at ace9361, and bench, size, placement, power,
-routing, constrained and exceptions at a963e73 (a partial run with `--record`, 130 min), with the
-project's checks on that extraction (`runs/test-chip-release.rst`).
+a963e73. The top's come from its release run at 55d88e0, which failed on the record
+check alone, and the project's checks on the same extraction (`runs/test-chip-release.rst`).
 
 | target | limit | ptw_slice | ptw |
 |---|---|---|---|
@@ -87,7 +84,7 @@ project's checks on that extraction (`runs/test-chip-release.rst`).
 | flat timing across the hierarchy, setup / hold | >= 0 | | +48.8 ps (func SS) / +10.1 ps (FF), all 81,583 registers clocked |
 | data transition, SS / TT / FF | 160 ps | 145.7 / 97.0 / 81.7 ps | 108.4 / 94.4 / 90.8 ps |
 | clock transition, every clock network pin | 80 ps | 62.5 ps (SS) | 67.4 ps (SS) |
-| clock slew at registers (typical) | 60 ps | 30.6 ps | not run at this layout (clocks check) |
+| clock slew at registers (typical) | 60 ps | 30.6 ps | 26.1 ps |
 | skew | 100 ps across the hierarchy | 27.0 ps inside a slice (40) | 40.3 ps (SS); 22.8 ps top to slice (30); 11.9 ps between slice clock pins (30) |
 | slice utilization, routed | 53% | 53.3% | |
 | die area | 17,200 um2 slice, 222,000 um2 top | 17,016 um2 | 221,362 um2 |
@@ -95,14 +92,14 @@ project's checks on that extraction (`runs/test-chip-release.rst`).
 | SLVT share of cells | 25% | 3.8% | 19.1% |
 | hold buffers, share of cell area | 10% | 5.8% | 2.9% |
 | scan chain length | 600 flops | 526 | 564 |
-| static IR drop | 0.6% slice, 2.4% top | 0.42% | 0.69% (9503aab's partial run) |
+| static IR drop | 0.6% slice, 2.4% top | 0.42% | 0.69% |
 | power at TT on the workload | | 31.3 mW | 260.9 mW |
-| DRC and LVS | clean | pass | pass (drc 3 of 3, lvs 7 of 7 in the release run at 55d88e0) |
+| DRC and LVS | clean | pass | pass |
 | resident level step | 4 cycles | 4 | 4 |
 | warm batch of 32 four-level walks | 48 cycles | 35 | 35 |
 | cells after synthesis | 1.5 x 44,000 slice, 1.5 x 92,000 top | 23,499 | 46,126 |
-| mutants caught, all / control | 85% / 70% | 93.3% / 75% | 93.3% / 95% (9503aab's partial run) |
-| line and branch coverage | 90% | 100% / 100% | 100% / 100% (9503aab's partial run) |
+| mutants caught, all / control | 85% / 70% | 93.3% / 75% | 93.3% / 95% |
+| line and branch coverage | 90% | 100% / 100% | 100% / 100% |
 
 Production revision: the same bars but hold at 10 ps of uncertainty and at
 most 110 ps of data transition. The slice's figures come from its release run
