@@ -46,8 +46,8 @@ are recorded in `runs/test-chip-release.rst`.
 Open:
 
 - the test-chip top's release run again, with `die_aspect` now in the record (about 2.5 h alone);
-- the production top's sign-off: a run that writes its record (whole with `--record`, or the eight checks
-  that give the figures), then its release run; with it, release 1.0 (`doc/release.rst`, tag `v1.0`);
+- the production top's sign-off: a run that writes its record (whole with `--record`, or the checks that
+  give the figures, goals included), then its release run; with it, release 1.0 (`doc/release.rst`, tag `v1.0`);
 - `make signoff` on a clean clone, timed;
 - the weaknesses below and in `runs/test-chip-release.rst`.
 
@@ -133,8 +133,8 @@ holds it to the floorplan and scan targets, runs the early sign-off of both
 levels, and runs the project's own checks that need no layout, each beside its
 bad input, the production configurations' lock and design checks and the
 production ECO's own checks on their bad inputs. On a clean clone with an
-empty HOME it passed at commit 9503aab in 20 minutes, beside partial sign-off
-runs.
+empty HOME it passed whole at commit 9503aab in 20 minutes, and all of it but
+the bench, coverage and mutant runs passed again at 55d88e0 in 4 minutes.
 
 | target | what it does |
 |---|---|
