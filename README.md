@@ -133,8 +133,7 @@ holds it to the floorplan and scan targets, runs the early sign-off of both
 levels, and runs the project's own checks that need no layout, each beside its
 bad input, the production configurations' lock and design checks and the
 production ECO's own checks on their bad inputs. On a clean clone with an
-empty HOME it passed whole at commit 9503aab in 20 minutes, and all of it but
-the bench, coverage and mutant runs passed again at 55d88e0 in 4 minutes.
+empty HOME it passed at commit 2fff82f in 17 min 37 s.
 
 | target | what it does |
 |---|---|
