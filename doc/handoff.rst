@@ -232,7 +232,7 @@ Each figure names its run; ``runs/test-chip-release.rst`` has the excerpts.
      - production top
    * - sign-off
      - release run at a963e73: SIGNOFF PASS
-     - release run at 55d88e0: SIGNOFF FAIL on the record check alone (die_aspect not recorded), 30 checks passed
+     - release run at 971feef: SIGNOFF PASS
      - release run at 2910192: SIGNOFF PASS
      - partial runs only (see below)
    * - setup, func SS
@@ -276,7 +276,7 @@ Each figure names its run; ``runs/test-chip-release.rst`` has the excerpts.
      - 31.3 mW
      -
 
-The test-chip top's figures come from its release run at 55d88e0, which passed every check but the record's comparison. The production top has only a partial run at 2910192, which
+The test-chip top's figures come from its release run at 971feef. The production top has only a partial run at 2910192, which
 passed size, frozen, bench, placement, power, electrical and slack and was
 stopped before its routing and constraint audits, so that the test-chip
 top's release run could have the machine. The flat timing, skew and clock
@@ -333,7 +333,6 @@ Open items and weaknesses
 
 - The production top's sign-off: a run that writes its record, goals
   included, and then its release run; with them, release 1.0.
-- The test-chip top's release run at 55d88e0 failed on the record check alone: the goal figure die_aspect was not in the record, which a partial run with ``--record`` then added. The release run is to be made again on the same layout; its 30 other checks passed.
 - The production top's DRC, LVS, routing and constraint audits have not been
   run on its layout; its partial runs passed slack, electrical and frozen.
 - Mutants that survive at the ports: the slice's main draw leaves two (the

@@ -1,5 +1,5 @@
-Release runs of the test-chip revision and the production slice
-===============================================================
+Release runs of both revisions
+==============================
 
 These runs follow ``runs/test-chip-closure.rst``. The RTL stays frozen at
 6f3c400; the changes since that record are the top's clock trim (5e2760b),
@@ -270,3 +270,46 @@ of placement, bench and goals with ``--record`` at 55d88e0 then wrote
 ``die_aspect`` 2.4645 (the other figures it gives were unchanged). The
 release run is to be made again on the same layout; every other figure that
 it compares already matches the record.
+
+Second top release run
+~~~~~~~~~~~~~~~~~~~~~~
+
+The release run was made again at 971feef on the same layout (top DEF
+149746f0, slice DEF 559737d9, the GDS files judged by the first), ``-j 8``,
+with the production top's record run beside it. Between 55d88e0 and 971feef
+only the record and the documentation changed. It passed every check in
+2 h 11 min:
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 2271 s
+   PASS  slack        36 of 36 items passed, 3155 s
+   PASS  drc          3 of 3 items passed, 3227 s
+   PASS  clocks       16 of 16 items passed, 7111 s
+   PASS  ir           2 of 2 items passed, 7405 s
+   PASS  routing      6 of 6 items passed, 7864 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS ptw: 31 passed; not applicable: frozen, antenna, faults
+
+Its figures equal those of the first release run: setup +91.6 ps at SS, hold
++24.2 / +14.6 / +10.1 ps at SS / TT / FF, data transition 108.4 / 94.4 /
+90.8 ps, clock slew 26.1 ps at TT, port skew of ``clk`` 14.5 ps at SS, IR
+drop 0.69%, die aspect 2.4645.
+
+Production top
+--------------
+
+The production top's record was written by a partial run at 971feef of the
+checks that give its figures, goals included, with ``--record`` (``-j 6``, in
+1 h 51 min beside the test-chip top's release run). All eleven passed:
+
+.. code-block:: text
+
+   PASS size, placement, bench, frozen, power, electrical, slack, exceptions,
+        constrained, routing, goals
+   figures: setup_slack_ns=0.091575 hold_slack_ns=0.005079 power_mw=260.87
+        die_aspect=2.4645 timed_endpoints=90418 wire_length_um=2.1079e+06
+   SIGNOFF PARTIAL ptw_eco (not signed off): 11 passed; not applicable: record
+
+@PRODUCTION_RELEASE@

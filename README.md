@@ -34,7 +34,7 @@ are recorded in `runs/test-chip-release.rst`.
 | testbench | twelve runs, all passing at both levels; a level step of 4 cycles and a warm batch of 35 cycles |
 | test-chip layout | slice 176.04 x 96.66 um, die 738.61 x 299.70 um; the top's slice clock branches trimmed by threshold swaps (5e2760b) |
 | test-chip sign-off, slice | whole run at 5e2760b: SIGNOFF PASS (28 checks); `--release` run at a963e73: SIGNOFF PASS (30 checks, rebuilt and record among them) |
-| test-chip sign-off, top | `--release` run at 55d88e0: SIGNOFF FAIL on the record check alone, 30 checks passed (2 h 29 min): the goal figure `die_aspect` was missing from `runs/signoff.csv`, because the partial run with `--record` at a963e73 that renewed the other 15 figures left out the goals check; a partial run of placement and goals with `--record` adds it (fdcdc15), and the release run is to be made again on the same layout |
+| test-chip sign-off, top | `--release` run at 971feef: SIGNOFF PASS (31 checks, record and goals among them, 2 h 11 min); the release run at 55d88e0 before it had failed on the record check alone, `die_aspect` being missing from `runs/signoff.csv` (fdcdc15 added it) |
 | production layout | ECO on the test-chip databases: 61 of 33,888 slice instances and 96 of 108,202 top instances changed, 584 in all with the slice counted eight times; largest move 1.91 um |
 | production sign-off, slice | whole run at a963e73: SIGNOFF PASS (30 checks, frozen among them); `--release` run at 2910192: SIGNOFF PASS (31 checks) |
 | production sign-off, top | not run whole: a partial run at 2910192 passed size, frozen, bench, placement, power, electrical and slack and was stopped to give the test-chip top's release run the machine; routing, DRC, LVS and the constraint audits are not run |
@@ -45,7 +45,6 @@ are recorded in `runs/test-chip-release.rst`.
 
 Open:
 
-- the test-chip top's release run again, with `die_aspect` now in the record (about 2.5 h alone);
 - the production top's sign-off: a run that writes its record (whole with `--record`, or the checks that
   give the figures, goals included), then its release run; with it, release 1.0 (`doc/release.rst`, tag `v1.0`);
 - `make signoff` on a clean clone, timed;
@@ -73,8 +72,8 @@ zero. The buffer's second entry is used only in the victims run.
 ## Targets and results
 
 Test-chip revision. The slice's figures come from its release run at
-a963e73. The top's come from its release run at 55d88e0, which failed on the record
-check alone, and the project's checks on the same extraction (`runs/test-chip-release.rst`).
+a963e73. The top's come from its release run at 971feef and the project's
+checks on the same extraction (`runs/test-chip-release.rst`).
 
 | target | limit | ptw_slice | ptw |
 |---|---|---|---|
