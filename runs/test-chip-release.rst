@@ -244,8 +244,11 @@ Weaknesses
   reports.
 - The GDS writer stamps the time into each file, so a rebuilt GDS has another
   checksum with the same layout.
-- Sign-off's runner at the top takes its timing audits one at a time, about
-  an hour each, when a second run shares the machine.
+- Sign-off's runner at the top took its timing audits one at a time, about
+  an hour each, when a second run shared the machine at a963e73. At 971feef
+  the test-chip top's release run with a partial run beside it took 2 h
+  11 min, less than the 2 h 29 min of the release run at 55d88e0, so the
+  cost of a second run is not settled by these two runs.
 
 Top release run
 ---------------

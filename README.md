@@ -145,13 +145,15 @@ empty HOME it passed at commit 2fff82f in 17 min 37 s.
 | `make own-checks-eco` | the same layout checks on the production revision, flat timing with its margins, the revision-pair comparison and the netlist equivalence of the two revisions |
 
 `make signoff` has not been run whole on a clean clone since it came to cover
-both revisions. From its parts: both revisions from RTL to GDS about
-10 minutes, each slice's whole sign-off run 18 to 23 minutes, each top's
-about 2 h 30 min (its timing audits take about an hour each on one core), and
-the own checks about 10 minutes, so about 5 h 30 min in all. A whole run of
-the top at `-j 8` needs most of a 48 GB machine, and a second top run beside
-it makes the runner take the timing audits one at a time: run them one after
-the other.
+both revisions. From its parts: the test-chip revision from RTL to GDS
+about 13 minutes (`runs/first-full-pass.rst`, at an earlier state) and the
+ECO about 5, each slice's whole sign-off run 18 to 23 minutes, each top's
+2 h 10 min to 2 h 30 min (its timing audits take about an hour each on one
+core), and the own checks about 10 minutes, so about 5 h 30 min in all,
+since the target runs the four configurations one after the other. The
+test-chip top's release run at 971feef took 2 h 11 min at `-j 8` with a
+partial run of the production top at `-j 6` beside it; the machine's memory
+in use read 33 of 47 GB while both ran.
 
 `build/` holds every result and is never committed. Make it a link to a folder
 with room; the top's runs need several GB. Layout results repeat exactly at
