@@ -234,12 +234,12 @@ Each figure names its run; ``runs/test-chip-release.rst`` has the excerpts.
      - release run at a963e73: SIGNOFF PASS
      - release run at 971feef: SIGNOFF PASS
      - release run at 2910192: SIGNOFF PASS
-     - partial runs only (see below)
+     - release run at 69fe155: SIGNOFF PASS
    * - setup, func SS
      - +95.2 ps
      - +91.6 ps
      - +95.1 ps
-     -
+     - +91.6 ps
    * - hold SS / TT / FF
      - +18.9 / +16.4 / +10.2 ps at 5 ps
      - +24.2 / +14.6 / +10.1 ps at 5 ps
@@ -274,12 +274,10 @@ Each figure names its run; ``runs/test-chip-release.rst`` has the excerpts.
      - 31.3 mW
      - 260.9 mW
      - 31.3 mW
-     -
+     - 260.9 mW
 
-The test-chip top's figures come from its release run at 971feef. The production top has only a partial run at 2910192, which
-passed size, frozen, bench, placement, power, electrical and slack and was
-stopped before its routing and constraint audits, so that the test-chip
-top's release run could have the machine. The flat timing, skew and clock
+The test-chip top's figures come from its release run at 971feef, the
+production top's from its release run at 69fe155. The flat timing, skew and clock
 transition figures are the project's checks (``make own-checks`` and
 ``make own-checks-eco``) on sign-off's extraction of those runs.
 
@@ -288,8 +286,7 @@ Checksums
 ---------
 
 SHA-256 of the files that ``make handoff`` built from the layouts that the
-runs above judged (first 16 digits). The production top's layout is the one
-of its partial run. The GDS files carry the time they were
+runs above judged (first 16 digits). The GDS files carry the time they were
 written in their library header, so a rebuild gives other checksums for them
 with the same layout; the other files repeat exactly.
 
@@ -331,10 +328,8 @@ by checksum.
 Open items and weaknesses
 -------------------------
 
-- The production top's sign-off: a run that writes its record, goals
-  included, and then its release run; with them, release 1.0.
-- The production top's DRC, LVS, routing and constraint audits have not been
-  run on its layout; its partial runs passed slack, electrical and frozen.
+- ``make signoff`` has not been run whole on a clean clone: about 5 h 30 min
+  from its parts, not measured.
 - Mutants that survive at the ports: the slice's main draw leaves two (the
   predictor hash bit of the shared next-line fold, and the issue arbiter's
   reset value), its control draw five (the arbiter's pointer on idle cycles,

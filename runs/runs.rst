@@ -236,9 +236,9 @@ standard-cell area of the level's own logic.
      - 
      - 0 (sign-off DRC)
      - 5,556
-   * - `test-chip-release`_ (a963e73, 55d88e0)
+   * - `test-chip-release`_ (a963e73, 55d88e0, 971feef)
      - ptw
-     - GDS, slice branches trimmed; record run of eight checks passed; release run at 55d88e0: SIGNOFF FAIL on record alone (30 passed)
+     - GDS, slice branches trimmed; record run of eight checks passed; release run at 55d88e0: SIGNOFF FAIL on record alone (30 passed); release run at 971feef: SIGNOFF PASS (31)
      - +91.6
      - 0
      - +10.1 (FF)
@@ -262,6 +262,15 @@ standard-cell area of the level's own logic.
      - +5.1 (FF, 10 ps uncertainty)
      - 
      - not run
+     - 16,411
+   * - `test-chip-release`_ (971feef, 69fe155)
+     - ptw_eco
+     - production ECO; record run of eleven checks passed at 971feef; release run at 69fe155: SIGNOFF PASS (32)
+     - +91.6
+     - 0
+     - +5.1 (FF, 10 ps uncertainty)
+     - 
+     - 0 (sign-off DRC and routing)
      - 16,411
 
 .. _synthesis-walkers: synthesis-walkers.rst

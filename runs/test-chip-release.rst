@@ -315,4 +315,79 @@ checks that give its figures, goals included, with ``--record`` (``-j 6``, in
         die_aspect=2.4645 timed_endpoints=90418 wire_length_um=2.1079e+06
    SIGNOFF PARTIAL ptw_eco (not signed off): 11 passed; not applicable: record
 
-@PRODUCTION_RELEASE@
+Its release run was then made at 69fe155, the commit that adds those rows,
+on the same layouts (production top DEF 8b2c6469, production slice DEF
+59e49b01, the test-chip top DEF 149746f0 as the frozen start), ``-j 8``, the
+machine to itself. It passed every check in 2 h 20 min 44 s:
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed, 383 s
+   PASS  lvs          7 of 7 items passed, 1582 s
+   PASS  drc          3 of 3 items passed, 2886 s
+   PASS  slack        36 of 36 items passed, 3445 s
+   PASS  clocks       16 of 16 items passed, 7694 s
+   PASS  ir           2 of 2 items passed, 8106 s
+   PASS  routing      6 of 6 items passed, 8428 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS ptw_eco: 32 passed; not applicable: antenna, faults
+
+Its reports, with 10 ps of hold uncertainty and the 110 ps transition bar:
+
+.. code-block:: text
+
+   setup/func/SS  0.091575 ns, u_scheduler.g_entry[2].bank_select[20] to u_scheduler.rdreq_addr[10]
+   hold/func/SS   0.019195 ns, u_read_return.fill_data[109] to u_read_return.fill_data[108]/SI
+   hold/func/TT   0.009623 ns, u_reg_bridge.cfg_base[26] to u_reg_bridge.cfg_base[21]/SI
+   hold/func/FF   0.005079 ns, u_reg_bridge.cfg_base[26] to u_reg_bridge.cfg_base[21]/SI
+   slew/func/SS   0 pins over; worst rebuffer30205/A 0.1084 ns (at most 0.11)
+   slew/func/TT   0 pins over; worst wr_data[496] 0.09442 ns (at most 0.11)
+   slew/func/FF   0 pins over; worst wr_data[496] 0.09084 ns (at most 0.11)
+   routing        0 violations; 0 of 111122 signal nets open
+   lvs            0 shorts; 0 of 111124 nets open
+   ir             0.687 % VDD, 0.693 % VSS (at most 2.4)
+
+The production top has no whole run without ``--release``: its record run
+gave the figures and the release run is the whole set of checks with the
+release bars.
+
+The four release runs
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - commit
+     - verdict
+     - time
+   * - ``ptw_slice``
+     - a963e73
+     - SIGNOFF PASS, 30 checks
+     - 22 min 48 s
+   * - ``ptw``
+     - 971feef
+     - SIGNOFF PASS, 31 checks
+     - 2 h 11 min 25 s
+   * - ``ptw_slice_eco``
+     - 2910192
+     - SIGNOFF PASS, 31 checks
+     - 18 min 6 s
+   * - ``ptw_eco``
+     - 69fe155
+     - SIGNOFF PASS, 32 checks
+     - 2 h 20 min 44 s
+
+Between a963e73 and 69fe155 no RTL, constraint, flow stage, configuration,
+hand-off view or ECO script changed: ``git diff --stat a963e73 69fe155 --
+rtl constraints flow designs signoff eco handoff tb scripts`` lists only
+``eco/eco.mk``, whose change adds the ``own-checks-eco`` target, and the
+record and the project's check targets changed outside those folders. The
+four runs judge one state of the design. The two top release runs read
+these files (md5, first 8 digits), the same as in the build from which the
+hand-off's checksums come:
+
+.. code-block:: text
+
+   test-chip   ptw.def 149746f0  ptw.gds 77ff8890  ptw_slice.def 559737d9  ptw_slice.gds f9e4135b
+   production  ptw.def 8b2c6469  ptw.gds 5c7a0f9d  ptw_slice.def 59e49b01  ptw_slice.gds 0c1cfeb5
