@@ -279,7 +279,9 @@ Each figure names its run; ``runs/test-chip-release.rst`` has the excerpts.
 The test-chip top's figures come from its release run at 971feef, the
 production top's from its release run at 69fe155. The flat timing, skew and clock
 transition figures are the project's checks (``make own-checks`` and
-``make own-checks-eco``) on sign-off's extraction of those runs.
+``make own-checks-eco``) on sign-off's extraction of the same layouts, taken
+from earlier partial runs (the test-chip top's at ace9361, the production
+top's at 2910192) and from the slices' release runs.
 
 
 Checksums

@@ -309,11 +309,24 @@ checks that give its figures, goals included, with ``--record`` (``-j 6``, in
 
 .. code-block:: text
 
-   PASS size, placement, bench, frozen, power, electrical, slack, exceptions,
-        constrained, routing, goals
-   figures: setup_slack_ns=0.091575 hold_slack_ns=0.005079 power_mw=260.87
-        die_aspect=2.4645 timed_endpoints=90418 wire_length_um=2.1079e+06
-   SIGNOFF PARTIAL ptw_eco (not signed off): 11 passed; not applicable: record
+   PASS  size         2 of 2 items passed, 60 s
+   PASS  placement    4 of 4 items passed, 216 s
+   PASS  bench        16 of 16 items passed, 300 s
+   PASS  frozen       6 of 6 items passed, 393 s
+   PASS  power        4 of 4 items passed, 1122 s
+   PASS  electrical   13 of 13 items passed, 2444 s
+   PASS  slack        36 of 36 items passed, 2446 s
+   PASS  exceptions   3 of 3 items passed, 6110 s
+   PASS  constrained  19 of 19 items passed, 6110 s
+   PASS  routing      6 of 6 items passed, 6634 s
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   figures: bench_warm_batch_cycles=35 bench_level_step_cycles=4 synth_cells=46126
+       die_area_um2=2.2136e+05 core_area_um2=73356 cell_area_um2=16411 wire_length_um=2.1079e+06
+       power_mw=260.87 period_ns=1.25 setup_slack_ns=0.091575 hold_slack_ns=0.005079
+       timed_endpoints=90418 exceptions=16 excepted_endpoints=772 max_delays_ns=1.25
+       die_aspect=2.4645
+   SIGNOFF PARTIAL ptw_eco (not signed off): 11 passed; not applicable: record; not run: lock, design, coverage, mutants, gatesim, equiv, rtl, structure, crossings, macros, grid, antenna, ir, drc, lvs, corners, parasitics, clocks, sdc, rebuilt, levels, faults
 
 Its release run was then made at 69fe155, the commit that adds those rows,
 on the same layouts (production top DEF 8b2c6469, production slice DEF
