@@ -25,6 +25,9 @@ module ptw_tb;
   bit third_part = 0;
   int prefetch_slice = 0;
 
+  // Set when the errors, prefetch and limits runs reach their last part
+  bit last_part = 0;
+
   // Ports of the block
   logic clk = 0;
   logic reg_clk = 0;
@@ -1605,6 +1608,71 @@ module ptw_tb;
     end
   endtask
 
+  // Test part: in every slice, walks that end NOT_NODE above the leaf and at it, WINDOW at a node pointer and
+  // EMPTY, with cpl_ready held low until the records without a write fill the way out, then released
+  task automatic held_error_records();
+    longint unsigned tree;
+    longint unsigned index;
+    longint unsigned node;
+    longint unsigned digit;
+    int id;
+    int records_before;
+    int waited;
+    configure(KERNEL_BASE, 64'd1 << 30, 40, 0);
+
+    // Four trees of four levels in each slice, each with one error at level 2. The loop runs on the count of
+    // walks added, so that the simulator compiles one copy of the tree building rather than 32.
+    while (pending_walks.size() < 32) begin
+      int walk = pending_walks.size();
+      tree = new_root(walk / 4);
+      index = add_page(tree, 4);
+      node = node_at(tree, index, 4, 2);
+      digit = digit_of(index, 4, 2);
+      case (walk % 4)
+        0: begin
+          host_write(slot_address(node, digit ^ 2), new_page());
+          add_walk(tree, index ^ (64'd2 << 6), 4, tombstone_for(sequence_next, walk));
+        end
+        1: begin
+          host_write(slot_address(node, digit ^ 3), (KERNEL_BASE + (config_window << 6)) | 2);
+          add_walk(tree, index ^ (64'd3 << 6), 4, tombstone_for(sequence_next, walk));
+        end
+        2: begin
+          add_walk(tree, index >> 6, 3, tombstone_for(sequence_next, walk));
+        end
+        default: begin
+          host_write(slot_address(node, digit ^ 4), 0);
+          add_walk(tree, index ^ (64'd4 << 6), 4, tombstone_for(sequence_next, walk));
+        end
+      endcase
+    end
+
+    // Hold cpl_ready low while all 32 walks end
+    completion_stall_percent = 100;
+    records_before = records_seen;
+    issue_batch(32, 0, 0, id);
+    after_arguments(id, 300);
+    $display("cycle %0d: 32 walks without a write in every slice, cpl_ready held low", now);
+    if (cpl_valid !== 1 || records_seen != records_before) begin
+      fail("held record case not reached: no record waiting on cpl_*");
+    end
+
+    // Release cpl_ready, and every record must follow
+    completion_stall_percent = 0;
+    waited = 0;
+    while (records_seen - records_before < 32 && waited < 1000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (records_seen - records_before < 32) begin
+      fail($sformatf("records without a write behind a held cpl_*: %0d of 32 arrived in 1000 cycles after cpl_ready rose",
+                     records_seen - records_before));
+      report_missing();
+      finish_run();
+    end
+    wait_idle(1);
+  endtask
+
   // Random trees and batches; the trees are complete before the first batch
   task automatic random_batches(int batches, int max_levels, bit small_and_full);
     longint unsigned roots [24];
@@ -2350,6 +2418,181 @@ module ptw_tb;
       end
     end
   endtask
+
+  // Test part: in every slice, for each bit of the predictor index and for both of its values in the child,
+  // a trained root and an untrained child node whose indexes differ in that bit alone. With the roots'
+  // predicted lines pushed out of the cache, a walk through each child must prefetch nothing, and a walk
+  // through each root must prefetch its line.
+  task automatic neighbour_predictions();
+    localparam int PAIRS = 16;
+    localparam longint unsigned SET = 11;
+    longint unsigned holder_root [$];
+    longint unsigned holder_train [$];
+    longint unsigned holder_probe [$];
+    longint unsigned child_root [$];
+    longint unsigned predicted [$];
+    longint unsigned evict_root [$];
+    longint unsigned evict_index [$];
+    int trained [$];
+    int untrained [$];
+    configure(KERNEL_BASE, 64'd1 << 30, 40, 1);
+    tree_next = TREE_REGION + 64'h1100_0000;
+
+    // Build the pairs slice by slice. The loop runs on the count of pairs built, so that the simulator compiles
+    // one copy of the tree building rather than unrolling it.
+    while (holder_root.size() < 8 * PAIRS) begin
+      int pair = holder_root.size();
+      int slice = pair / PAIRS;
+      int bit_number = pair % 8;
+      bit child_bit = pair % PAIRS < 8;
+      longint unsigned root;
+      longint unsigned parent;
+      longint unsigned child;
+      longint unsigned leaf;
+      int root_hash;
+      int child_hash;
+      int root_digit;
+      int leaf_digit;
+      if (pair % PAIRS == 0) begin
+        trained.delete();
+        untrained.delete();
+      end
+
+      // Root whose index, with the bit flipped, is free for the child
+      do begin
+        root = new_root(slice);
+        root_hash = predictor_index(root >> 6, 0);
+        child_hash = root_hash ^ (1 << bit_number);
+      end while (((child_hash >> bit_number) & 1) != child_bit || listed(root_hash, trained) ||
+                 listed(root_hash, untrained) || listed(child_hash, trained));
+      trained.push_back(root_hash);
+      untrained.push_back(child_hash);
+
+      // Child node at that index, in a region of its own, under a parent root with an index of its own
+      child = TREE_REGION + 64'h1000_0000 + 64'h1_0000 * longint'(pair);
+      while (predictor_index(child >> 6, 1) != child_hash) begin
+        child += 64;
+      end
+      do begin
+        parent = new_root(slice);
+      end while (listed(predictor_index(parent >> 6, 0), trained) || listed(predictor_index(parent >> 6, 0), untrained));
+      trained.push_back(predictor_index(parent >> 6, 0));
+
+      // Root slot with an empty neighbour on its line, pointing at a leaf whose slot line lies in the set
+      root_digit = 0;
+      while (slot_address(root, root_digit) >> 6 != slot_address(root, root_digit + 1) >> 6) begin
+        root_digit++;
+      end
+      leaf_digit = -1;
+      while (leaf_digit < 0) begin
+        leaf = allocate(node_stride);
+        for (int digit = 0; digit < 64 && leaf_digit < 0; digit++) begin
+          if (cache_set(slot_address(leaf, digit) >> 6) == SET) begin
+            leaf_digit = digit;
+          end
+        end
+      end
+      fill_node(leaf, root, 0, 1);
+      own_lines(leaf, slice[2:0]);
+      host_write(slot_address(leaf, leaf_digit), new_page());
+      host_write(slot_address(root, root_digit), (leaf + config_base) | 2);
+      host_write(slot_address(root, root_digit + 1), 0);
+      fill_node(child, parent, 1, 0);
+      own_lines(child, slice[2:0]);
+      host_write(slot_address(parent, 21), (child + config_base) | 2);
+      host_write(slot_address(child, 5), 0);
+      holder_root.push_back(root);
+      holder_train.push_back((longint'(root_digit) << 6) | longint'(leaf_digit));
+      holder_probe.push_back(longint'(root_digit + 1) << 6);
+      child_root.push_back(parent);
+      predicted.push_back(slot_address(leaf, leaf_digit) >> 6);
+    end
+    while (evict_root.size() < 8 * 12) begin
+      longint unsigned index;
+      evict_root.push_back(set_leaf_tree(evict_root.size() / 12, SET, index));
+      evict_index.push_back(index);
+    end
+    $display("cycle %0d: %0d pairs of a trained root and an untrained child in every slice", now, PAIRS);
+
+    // Train the roots, and the children's parents, so that no training write takes the predictor port from a
+    // child's step later. The first batch flushes.
+    for (int batch = 0; batch < PAIRS / 2; batch++) begin
+      for (int walk = 0; walk < 32; walk++) begin
+        int pair = (walk / 4) * PAIRS + 2 * batch + walk % 2;
+        if (walk % 4 < 2) begin
+          add_walk(holder_root[pair], holder_train[pair], 2, tombstone_for(sequence_next, walk));
+        end else begin
+          add_walk(child_root[pair], (64'd21 << 12) | (64'd5 << 6), 3, tombstone_for(sequence_next, walk));
+        end
+      end
+      run_batch(32, batch == 0);
+    end
+    wait_idle(1);
+
+    // Push the predicted lines out of the set
+    for (int batch = 0; batch < 3; batch++) begin
+      for (int walk = 0; walk < 32; walk++) begin
+        add_walk(evict_root[32 * batch + walk], evict_index[32 * batch + walk], 1, tombstone_for(sequence_next, walk));
+      end
+      run_batch(32, 0);
+    end
+    wait_idle(1);
+
+    // Walk through the children, one pair of each slice at a time, and no predicted line may be read
+    for (int k = 0; k < PAIRS; k++) begin
+      slice_read_lines.delete();
+      for (int slice = 0; slice < 8; slice++) begin
+        add_walk(child_root[slice * PAIRS + k], (64'd21 << 12) | (64'd5 << 6), 3, tombstone_for(sequence_next, slice));
+      end
+      run_batch(8, 0);
+      wait_reads();
+      foreach (predicted[pair]) begin
+        if (line_count(slice_read_lines, predicted[pair]) != 0) begin
+          fail($sformatf("untrained child %0d of slice %0d, at root %0d's index with bit %0d flipped: line %h of root %0d read",
+                         k, pair / PAIRS, k, k % 8, predicted[pair], pair % PAIRS));
+        end
+      end
+    end
+    wait_idle(1);
+    $display("cycle %0d: walks through the untrained children done", now);
+
+    // Walk through the roots, one pair of each slice at a time, and each must prefetch its line
+    for (int k = 0; k < PAIRS; k++) begin
+      slice_read_lines.delete();
+      for (int slice = 0; slice < 8; slice++) begin
+        add_walk(holder_root[slice * PAIRS + k], holder_probe[slice * PAIRS + k], 2, tombstone_for(sequence_next, slice));
+      end
+      run_batch(8, 0);
+      wait_reads();
+      for (int slice = 0; slice < 8; slice++) begin
+        if (line_count(slice_read_lines, predicted[slice * PAIRS + k]) != 1) begin
+          fail($sformatf("trained root %0d of slice %0d: line %h read %0d times, expected one prefetch", k, slice,
+                         predicted[slice * PAIRS + k], line_count(slice_read_lines, predicted[slice * PAIRS + k])));
+        end
+      end
+    end
+    wait_idle(1);
+    $display("cycle %0d: walks through the trained roots done", now);
+  endtask
+
+  // Wait until every batch has finished and every read is answered, without the checks of wait_idle. The
+  // memory comparison there grows with every tree built, and the probe loops need only the reads apart.
+  task automatic wait_reads();
+    while (live_batches > 0 || channel_outstanding > 0) begin
+      @(posedge clk);
+    end
+    repeat (4) @(posedge clk);
+  endtask
+
+  // Whether a value is in a list
+  function automatic bit listed(int value, int values [$]);
+    foreach (values[i]) begin
+      if (values[i] == value) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
 
   // Refill set 0 of the prefetch test's slice
   task automatic evict_lines(longint unsigned roots [12], longint unsigned indexes [12]);
@@ -3830,6 +4073,133 @@ module ptw_tb;
     end
   endtask
 
+  // Test part: with rdreq_ready low and the age cap at 255, each scheduler entry in turn keeps the one read that
+  // is not an open-row hit, while the other reads leave as hits and the next batch's argument reads, hits too,
+  // take their places. Once that read's age has saturated it must still be aged and leave first. Every entry is
+  // released at two delays 8 cycles apart, so that an age that falls back from 255 and climbs again is seen.
+  task automatic saturated_ages();
+    config_age_cap = 8'hFF;
+    configure(KERNEL_BASE, 64'd1 << 30, 40, 0);
+    config_age_cap = 8'h40;
+    for (int round = 0; round < 16; round++) begin
+      saturated_entry(round % 8, 300 + 8 * (round / 8));
+    end
+  endtask
+
+  // One entry of the scheduler, held past saturation for a number of cycles after its read's argument line
+  task automatic saturated_entry(int entry, int hold);
+    localparam int SPACING = 24;
+    longint unsigned roots [9];
+    longint unsigned indexes [9];
+    longint unsigned lines [9];
+    longint unsigned first;
+    longint unsigned next_first;
+    longint unsigned old_line;
+    longint released;
+    bit shared;
+    int id;
+    int waited;
+
+    // Nine one-level trees whose slot lines lie in nine banks
+    for (int read = 0; read < 9; read++) begin
+      do begin
+        roots[read] = new_root(read % 8);
+        indexes[read] = add_page(roots[read], 1);
+        lines[read] = slot_address(roots[read], indexes[read]) >> 6;
+        shared = 0;
+        for (int other = 0; other < read; other++) begin
+          shared |= bank_of(lines[other]) == bank_of(lines[read]);
+        end
+      end while (shared);
+    end
+
+    // Argument lines 0 to 6 hold one read and a walk that reads nothing, line 7 the last two reads. Read 0 is
+    // presented, and read k + 1 takes entry k.
+    for (int read = 0; read < 7; read++) begin
+      add_walk(roots[read], indexes[read], 1, tombstone_for(sequence_next, 2 * read));
+      add_walk(roots[read], indexes[read], 0, tombstone_for(sequence_next, 2 * read + 1));
+    end
+    add_walk(roots[7], indexes[7], 1, tombstone_for(sequence_next, 14));
+    add_walk(roots[8], indexes[8], 1, tombstone_for(sequence_next, 15));
+    old_line = lines[entry + 1];
+    first = argument_next >> 6;
+    for (int line = 0; line < 8; line++) begin
+      held_line[first + line] = 1;
+    end
+    issue_batch(16, 0, 0, id);
+    waited = 0;
+    while (batch_fetched[id] != 16'h00FF && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+
+    // Hold rdreq_ready low with every bank closed, and let the argument lines in one by one
+    read_stall_percent = 100;
+    precharge_percent = 0;
+    bank_override_state = '0;
+    bank_override = 1;
+    repeat (30) @(posedge clk);
+    released = -1;
+    for (int line = 0; line < 8; line++) begin
+      held_line.delete(first + line);
+      if (line == (entry < 6 ? entry + 1 : 7)) begin
+        released = longint'(now);
+      end
+      repeat (SPACING) @(posedge clk);
+    end
+    if (rdreq_valid !== 1 || rdreq_addr != lines[0]) begin
+      fail($sformatf("saturated age case not reached: read %b of line %h presented, expected line %h", rdreq_valid,
+                     rdreq_addr, lines[0]));
+    end
+
+    // Open the rows of every waiting read but the old one, and let exactly seven reads go
+    for (int read = 1; read < 9; read++) begin
+      if (lines[read] != old_line) begin
+        bank_override_state[17 * bank_of(lines[read]) +: 17] = {1'b1, row_of(lines[read])};
+      end
+    end
+    repeat (4) @(posedge clk);
+    slice_read_lines.delete();
+    #(DRIVE_DELAY);
+    read_stall_percent = 0;
+    repeat (7) @(posedge clk);
+    #(DRIVE_DELAY);
+    read_stall_percent = 100;
+    repeat (4) @(posedge clk);
+    if (slice_read_lines.size() != 7 || line_count(slice_read_lines, old_line) != 0) begin
+      fail($sformatf("saturated age case not reached: slice reads%s, expected seven hits and not line %h",
+                     line_list(slice_read_lines), old_line));
+    end
+
+    // Open the row of the next batch's argument lines, whose reads take the seven free entries
+    next_first = argument_next >> 6;
+    bank_override_state = '0;
+    bank_override_state[17 * bank_of(next_first) +: 17] = {1'b1, row_of(next_first)};
+    for (int walk = 0; walk < 14; walk++) begin
+      add_walk(roots[0], indexes[0], 0, tombstone_for(sequence_next, walk));
+    end
+    issue_batch(14, 0, 0, id);
+
+    // Release rdreq_ready once the old read has waited well past saturation
+    while (longint'(now) < released + hold) begin
+      @(posedge clk);
+    end
+    $display("cycle %0d: age cap 255, line %h alone in scheduler entry %0d, released %0d cycles after its argument line",
+             now, old_line, entry, longint'(now) - released);
+    read_stall_percent = 0;
+    wait_idle(1);
+    bank_override = 0;
+    precharge_percent = 2;
+    for (int line = 0; line < 7; line++) begin
+      if (!line_read_accepted.exists(next_first + line) || line_read_accepted[next_first + line] < line_read_accepted[old_line]) begin
+        fail($sformatf("saturated age in scheduler entry %0d: argument line %h read at cycle %0d, before line %h at %0d",
+                       entry, next_first + line, line_read_accepted.exists(next_first + line) ? line_read_accepted[next_first + line] : -1,
+                       old_line, line_read_accepted[old_line]));
+        break;
+      end
+    end
+  endtask
+
   // Run selection
   string test;
   bit selected = 0;
@@ -3901,7 +4271,7 @@ module ptw_tb;
     wait (selected);
     if (test == "errors") begin
       test_errors();
-      finish_run();
+      last_part = 1;
     end
   end
 
@@ -3941,7 +4311,7 @@ module ptw_tb;
     wait (second_part);
     if (test == "prefetch") begin
       context_predictions(prefetch_slice);
-      finish_run();
+      last_part = 1;
     end
   end
 
@@ -4010,6 +4380,30 @@ module ptw_tb;
       foreach (caps[i]) begin
         aged_pick(caps[i]);
       end
+      last_part = 1;
+    end
+  end
+
+  initial begin
+    wait (last_part);
+    if (test == "errors") begin
+      held_error_records();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (last_part);
+    if (test == "prefetch") begin
+      neighbour_predictions();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (last_part);
+    if (test == "limits") begin
+      saturated_ages();
       finish_run();
     end
   end
