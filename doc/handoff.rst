@@ -248,7 +248,7 @@ excerpts.
      - whole run at cd12eae: SIGNOFF PASS
      - whole run at 26c9525: SIGNOFF PASS
      - whole run at 13d27c2: SIGNOFF PASS
-     - partial runs at 13d27c2, every check run passed; no whole run
+     - whole run at f4fac01: SIGNOFF PASS
    * - setup, func SS
      - +73.6 ps
      - +48.5 ps
@@ -288,17 +288,17 @@ excerpts.
      - 0.42%
      - 1.47%
      - 0.42%
-     - not run at this state
+     - 1.47%
    * - power at TT on the workload
      - 31.3 mW
      - 261.6 mW
      - 31.3 mW
-     - not run at this state
+     - 261.6 mW
 
 The flat timing, skew and clock transition figures are the project's checks
 (``make own-checks`` and ``make own-checks-eco``) on sign-off's extraction
-of the same layouts. The top's IR and power come from its partial run at
-13d27c2, with the bump feed and the final bench.
+of the same layouts. The test-chip top's IR and power come from its partial
+run at 13d27c2, the production top's from its whole run at f4fac01.
 
 
 Checksums
@@ -349,9 +349,8 @@ Open items and weaknesses
 
 - ``make signoff`` has not been run whole on a clean clone: about 5 h 30 min
   from its parts, not measured.
-- Mutants that survive at the ports: the slice's main draw leaves two (the
-  predictor hash bit of the shared next-line fold, and the issue arbiter's
-  reset value), its control draw five (the arbiter's pointer on idle cycles,
+- Mutants that survive at the ports: the slice's main draw leaves one (the
+  issue arbiter's reset value), its control draw five (the arbiter's pointer on idle cycles,
   an install forced on for an entry allocated in the flush cycle, the merge
   gate and bank 0's read enable held on, and the write buffer's second key
   compare). The clock gate and enable cases are caught by the project's own
@@ -363,8 +362,6 @@ Open items and weaknesses
   extraction to the flow's (1.45) read off one layout.
 - IR drop and the SRAMs' power are estimates from typical-only SRAM views.
 - The GDS checksums change with every write, as above.
-- The production top has no whole sign-off run at this state; its power, IR
-  and goals checks were not run on it (`Figures`_).
 - The top's abstract does not show its own net's stub inside the 0.2 um cut
   around each pin, and its timing models carry the ``func`` constraints only,
   so ``scan_en`` and ``test_mode`` have no arcs.

@@ -309,6 +309,16 @@ standard-cell area of the level's own logic.
      - 0 (sign-off DRC and routing)
      - 16,878
 
+   * - `production-top-signoff`_ (f4fac01)
+     - ptw_eco
+     - production ECO; whole run: SIGNOFF PASS (31)
+     - +48.5
+     - 0
+     - +6.6 (FF, 10 ps uncertainty)
+     -
+     - 0 (sign-off DRC and routing)
+     - 16,878
+
 .. _synthesis-walkers: synthesis-walkers.rst
 .. _first-placement: first-placement.rst
 .. _slice-first-signoff: slice-first-signoff.rst
@@ -324,3 +334,4 @@ standard-cell area of the level's own logic.
 .. _test-chip-closure: test-chip-closure.rst
 .. _test-chip-release: test-chip-release.rst
 .. _retire-order-relayout: retire-order-relayout.rst
+.. _production-top-signoff: production-top-signoff.rst

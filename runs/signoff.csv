@@ -17,18 +17,18 @@ ptw,timed_endpoints,90418
 ptw,wire_length_um,2.13248e+06
 ptw_eco,bench_level_step_cycles,4
 ptw_eco,bench_warm_batch_cycles,35
-ptw_eco,cell_area_um2,16410.9
+ptw_eco,cell_area_um2,16878.1
 ptw_eco,core_area_um2,73355.8
 ptw_eco,die_area_um2,221362
 ptw_eco,die_aspect,2.4645
 ptw_eco,excepted_endpoints,772
 ptw_eco,exceptions,16
-ptw_eco,hold_slack_ns,0.005079
+ptw_eco,hold_slack_ns,0.006644
 ptw_eco,max_delays_ns,1.25
 ptw_eco,period_ns,1.25
-ptw_eco,power_mw,260.868
-ptw_eco,setup_slack_ns,0.091575
-ptw_eco,synth_cells,46126
+ptw_eco,power_mw,261.62
+ptw_eco,setup_slack_ns,0.04847
+ptw_eco,synth_cells,46226
 ptw_eco,timed_endpoints,90418
 ptw_eco,wire_length_um,2.13245e+06
 ptw_slice,bench_level_step_cycles,4

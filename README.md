@@ -29,19 +29,19 @@ of one slot leave in the order of their merges, and every aged read takes one
 rank in the bank pick. Both revisions were laid out again from that RTL. The
 hand-off of both revisions, with the integration notes, is described in
 [doc/handoff.rst](doc/handoff.rst). The runs of this state are recorded in
-`runs/retire-order-relayout.rst`.
+`runs/retire-order-relayout.rst` and `runs/production-top-signoff.rst`.
 
 | item | state |
 |---|---|
 | specification, review table, protocol models | written; both models pass (`make model`, last run before the RTL change) |
 | RTL of both levels | complete and frozen at 9f31005; 24,033 slice cells and 46,226 top cells after synthesis (sign-off's count) |
-| testbench | twelve runs at both levels, all passing; resets of the minimum length held to the reset reach, `reg_clk` sliding against `clk`, the two-walk slot race and the aged pick |
+| testbench | twelve runs at both levels, all passing; resets of the minimum length held to the reset reach, `reg_clk` sliding against `clk`, the two-walk slot race, the aged pick at saturation, held records without a write and the predictor's neighbouring indexes |
 | test-chip layout | slice 176.04 x 96.66 um, die 738.61 x 299.70 um, rebuilt from RTL at eight threads |
-| test-chip sign-off, slice | whole run with `--record` at cd12eae: SIGNOFF PASS (29 checks); partial run of the bench, coverage, mutants, gate-level, power and IR checks with the final bench at 13d27c2: all passed |
-| test-chip sign-off, top | whole run with `--record` at 26c9525: SIGNOFF PASS (30 checks, 2 h 37 min); partial run of the bench, coverage, mutants, gate-level, power, IR, rebuilt and goals checks with the final bench and the bump feed at 13d27c2: bench, coverage, mutants, gate-level, power, IR (1.47% at the bumps) and rebuilt passed; goals could not judge the die area and aspect, which the run left out |
+| test-chip sign-off, slice | whole run with `--record` at cd12eae: SIGNOFF PASS (29 checks); partial run of the bench, coverage, mutants, gate-level, power and IR checks at 13d27c2: all passed; bench, coverage, mutants (96.7% / 75%) and gate-level with the bench of f4fac01: all passed |
+| test-chip sign-off, top | whole run with `--record` at 26c9525: SIGNOFF PASS (30 checks, 2 h 37 min); partial run of the bench, coverage, mutants, gate-level, power, IR, rebuilt and goals checks with the final bench and the bump feed at 13d27c2: bench, coverage, mutants, gate-level, power, IR (1.47% at the bumps) and rebuilt passed; goals could not judge the die area and aspect, which the run left out; bench, coverage, mutants (100% / 100%) and gate-level with the bench of f4fac01: all passed |
 | production layout | ECO on the test-chip databases: 37 of 34,099 slice instances and 24 of 110,926 top instances changed, 320 in all with the slice counted eight times; no cell moved |
-| production sign-off, slice | whole run with `--record` at 13d27c2: SIGNOFF PASS (30 checks, frozen among them) |
-| production sign-off, top | no whole run at this state. Partial runs at 13d27c2 passed lock, design, size, structure, equiv, rtl, crossings, frozen, grid, placement, macros, electrical, parasitics, slack, corners, routing, drc, lvs, rebuilt, bench, coverage, mutants and gatesim; the run that held the clocks, sdc, constrained and exceptions checks ended without a verdict when the disk filled, and power, IR, goals and levels were not run |
+| production sign-off, slice | whole run with `--record` at 13d27c2: SIGNOFF PASS (30 checks, frozen among them); run with the release bars at 942b183: SIGNOFF PASS (30 checks, lock not applicable in that clone); bench, coverage, mutants and gate-level with the bench of f4fac01: all passed |
+| production sign-off, top | whole run with `--record` at f4fac01: SIGNOFF PASS (31 checks, 2 h 39 min); a run with the release bars at 942b183 passed every check but the record, which held figures of release 1.0's layout |
 | project checks, test-chip | all pass (`make own-checks`): scan shift, reset unknowns, flat timing, skew and its split, limits, clock transitions and the probes inside the RTL |
 | project checks, production | all pass (`make own-checks-eco`, on the partial run's extraction of the top): flat timing at 10 ps of hold uncertainty, skew, limits, clock transitions, scan shift, the revision-pair comparison and the equivalence of each production netlist with the test-chip one |
 | hand-off | views, constraints and change lists of both revisions, the top's abstract and timing models among them, committed under `handoff/` and held to the built ones by sign-off's rebuilt check; `make handoff` builds the rest |
@@ -56,9 +56,8 @@ Open:
 
 Weaknesses that no test at the ports reaches are listed in
 [doc/design_review.rst](doc/design_review.rst) and in the run records. In
-the slice's runs, two mutants of the main draw and five of the control draw
-survive. The predictor hash bit of the shared next-line fold trains and reads
-one relabelled entry consistently, and the issue arbiter's reset value and its
+the slice's runs, one mutant of the main draw and five of the control draw
+survive; at the top none does. The issue arbiter's reset value and its
 pointer on idle cycles change only an issue order that the interface leaves
 free. An install forced on for an entry allocated in the flush cycle cannot be
 reached at the ports, since a flush follows the write arbiter's last leaf
@@ -85,7 +84,16 @@ Weaknesses of this state:
   round-robin retire in about 8 of 40 seeds; the directed race is the
   dependable check. Races across two batches in flight are not modelled.
 - A seed gives different stimulus in the project's simulator and in
-  sign-off's, since the test tasks draw from one shared stream.
+  sign-off's, since the test tasks draw from one shared stream. The random
+  runs catch a held completion queue in the first and not in the second;
+  the `errors` run's held-record case catches it in both.
+- The write-order and reset-reach failure messages build their format from a
+  concatenation, which sign-off's simulator prints as numbers. Those runs
+  still fail there, but the text that `make check-order-fails` looks for
+  appears only in the project's simulator.
+- The twelve runs take 30 to 37 s in sign-off's simulator on a loaded
+  machine, close to the 40 s past which sign-off notes that gate-level and
+  mutant runs slow down.
 - The bench holds each reset's reach but not the ports between a reset's pin
   rising and the logic leaving reset, and it does not judge pulses shorter
   than the reach.
@@ -122,12 +130,12 @@ same extraction (`runs/retire-order-relayout.rst`).
 | resident level step | 4 cycles | 4 | 4 |
 | warm batch of 32 four-level walks | 48 cycles | 35 | 35 |
 | cells after synthesis | 1.5 x 44,000 slice, 1.5 x 92,000 top | 24,033 | 46,226 |
-| mutants caught, all / control | 85% / 70% | 93.3% / 75% | 90.0% / 95% |
+| mutants caught, all / control | 85% / 70% | 96.7% / 75% | 100% / 100% |
 | line and branch coverage | 90% | 100% / 100% | 100% / 100% |
 
 Production revision: the same bars but hold at 10 ps of uncertainty and at
 most 110 ps of data transition. The slice's figures come from its whole run
-at 13d27c2, the top's from its partial runs at 13d27c2, and the flat timing
+at 13d27c2, the top's from its whole run at f4fac01, and the flat timing
 from the project's checks on sign-off's extraction of the same layouts.
 
 | target | limit | ptw_slice | ptw |
@@ -138,9 +146,9 @@ from the project's checks on sign-off's extraction of the same layouts.
 | instances changed by the ECO | 4% of each master | 37 of 34,099 (0.11%) | 24 of 110,926 (0.02%) |
 | largest move | 5 um | 0 um | 0 um |
 | SLVT share / hold buffers | 25% / 10% | 1.8% / 5.07% | 18.3% / 3.72% |
-| static IR drop | 0.6% slice, 2.4% top | 0.42% | not run |
+| static IR drop | 0.6% slice, 2.4% top | 0.42% | 1.47% at the bumps |
 | DRC and LVS | clean | pass | pass |
-| mutants caught, all / control | 85% / 70% | 93.3% / 75% | 90.0% / 95% |
+| mutants caught, all / control | 85% / 70% | 96.7% / 75% | 100% / 100% |
 
 The IR figures rest on typical-only SRAM views and the SRAMs' power on what
 their views state, so both are estimates. The top's own figures for hold,
@@ -160,7 +168,7 @@ holds it to the floorplan and scan targets, runs the early sign-off of both
 levels, and runs the project's own checks that need no layout, each beside its
 bad input, the production configurations' lock and design checks and the
 production ECO's own checks on their bad inputs. On a clean clone with an
-empty HOME it passed at commit 6de78c5 in 24 min 14 s.
+empty HOME it passed at commit f4fac01 in 21 min 20 s.
 
 | target | what it does |
 |---|---|
