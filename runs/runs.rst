@@ -309,6 +309,24 @@ standard-cell area of the level's own logic.
      - 0 (sign-off DRC and routing)
      - 16,878
 
+   * - `production-top-signoff`_ (942b183)
+     - ptw_slice_eco
+     - production ECO; run with the release bars: SIGNOFF PASS (30), lock not applicable in that clone
+     - +73.6
+     - 0
+     - +2.6 (FF, 10 ps uncertainty)
+     -
+     - 0 (sign-off DRC and routing)
+     - 5,581
+   * - `production-top-signoff`_ (942b183)
+     - ptw_eco
+     - production ECO; run with the release bars: SIGNOFF FAIL, 31 passed, record failed on figures of release 1.0's layout
+     - +48.5
+     - 0
+     - +6.6 (FF, 10 ps uncertainty)
+     -
+     - 0 (sign-off DRC and routing)
+     - 16,878
    * - `production-top-signoff`_ (f4fac01)
      - ptw_eco
      - production ECO; whole run: SIGNOFF PASS (31)
